@@ -74,3 +74,34 @@ reason = "the loss latch is a cross-coupled NAND pair, set by the supply-good fl
 what = "constant_output"
 names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "responses are OKAY or SLVERR only (interface, AXI4-Lite port), so bit 0 is always 0"
+
+# Asynchronous inputs (interface, power and reset ports; architecture,
+# power domains and clamps).
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_chk_good"]
+to = ["u_lost_sync.u_stage1"]
+reason = "a loss of VDD_CHK is held in the set-dominant loss latch, whose output reaches the sequencer through a two-flop synchroniser on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_park_req"]
+to = ["u_park_sync.u_stage1"]
+reason = "the power controller's park request is a level, taken through a two-flop synchroniser on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func", "func_chk_off"]
+reason = "asserted asynchronously, released through the clk_core reset synchroniser; scan_mode bypasses it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+modes = ["func", "func_chk_off"]
+reason = "asserted asynchronously, released through the clk_cfg reset synchroniser; scan_mode bypasses it"
+
+[[crossing]]
+scheme = "other"
+from = ["pwr_chk_good"]
+reason = "isolation without a clock: a low pwr_chk_good sets the loss latch, which forces every checker output's AND clamp to 0 at once (architecture, power domains). The registers behind the clamps then read the safe value 0; one that samples on the clamp's edge may take either value for that cycle, when the checker's outputs are being lost anyway. The loss reaches the sequencer through the synchroniser above, and the wake sequence restores the credits from the always-on counters. Tested by the bench's power-cycle runs and the four-state power cycle on the netlist, not by this check"
