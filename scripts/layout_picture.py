@@ -40,6 +40,10 @@ view.cellview(index).layout().assign(layout)
 view.cellview(index).cell = layout.top_cell()
 view.add_missing_layers()
 palette = {"OUTLINE": 0x7090c0, "M7": 0xe8b0b0, "M9": 0x40a040}
+# PICTURE_HIDE names layers to leave out, such as M9 at the top, whose
+# straps would cover everything else.
+for name in os.environ.get("PICTURE_HIDE", "").split(","):
+    palette.pop(name.strip(), None)
 layer = view.begin_layers()
 while not layer.at_end():
     node = layer.current()

@@ -67,3 +67,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops take their test inputs after synthesis, and the chains are stitched by location in the flow"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition's port list keeps scan_mode (interface, checker port), but nothing inside reads it: the synthesized clock gates take scan_en, the chains need no mode select, and the top clamps the scan outputs"
