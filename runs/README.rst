@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. Timing is setup at SS (0.63 V,
 100 C) on clk_core with 5% OCV, 33.3 ps uncertainty and the macros' typical
 views derated by 10%, from placement parasitics unless the stage says
-otherwise. Hold is at FF. No run has a routed checker yet.
+otherwise. Hold is at FF. Run 16 is the first with a routed checker.
 
 .. list-table::
    :header-rows: 1
@@ -155,6 +155,15 @@ otherwise. Hold is at FF. No run has a routed checker yet.
      - 419 (M6 204, M4 135, M2 68)
      - see `checker-detailed-route.rst`
      - setup margin 50 ps in placement and tree repair, clock gates clustered within 30 um on the tree, -critical_nets_percentage 10 -resistance_aware, half density above the third queue pair
+   * - 16 first full pass (`first-full-pass.rst`)
+     - RTL of 78f2041, flow of e948beb and 8f3d193, clean checker build
+     - both levels to GDS; `signoff run` at both levels; own checks on the final netlists
+     - checker: +4.0 after the tree, -418.2 global route (660 endpoints), -454.9 routed (985); top -0.4 (1 endpoint)
+     - checker -46.0 global route, -104.8 routed
+     - checker: -65.3 ps after the tree (3,924 buffers), +1.0 after the hold stage (1,234 more), -61.4 global route, -80.3 routed; top -6.0 ps at FF
+     - checker 1,933 (M6 1,018, M4 629, M2 262); top 0
+     - checker 25,779 after three passes (bounded); top 0
+     - checker 75,029 standard cells, 25,214 um2 with repair; utilization over both levels 61.5% at final
 
 Run 4's repair_timing table::
 

@@ -42,3 +42,10 @@ study ranked first, and cut global-route overflow to 419. Its detailed
 route at ten threads ended its first pass with 63,275 violations in 30
 minutes (run 11: 62,339) and was then stopped, so whether the window above
 the third queue pair now routes is not known.
+
+Run 16, the first clean build with these settings, left 1,933 global-route
+overflows, most of them at and beside the third queue pair, below the
+half-density band. Its route was bounded at three passes (70,662, 28,428,
+25,779 violations, 23 to 25 minutes a pass at 12 threads) and its
+remaining violations spread over the whole engine band
+(runs/first-full-pass.rst).

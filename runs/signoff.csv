@@ -1,0 +1,37 @@
+name,figure,value
+checker,bench_cycles,15151
+checker,bench_engines,4
+checker,bench_fault_latency_cycles,8
+checker,bench_records_per_kcycle,3996
+checker,bench_shared_records_per_kcycle,996
+checker,cell_area_um2,10476.7
+checker,core_area_um2,39230.2
+checker,die_area_um2,39773.3
+checker,excepted_endpoints,0
+checker,exceptions,6
+checker,hold_slack_ns,-0.080302
+checker,period_ns,1.111
+checker,power_mw,118.612
+checker,setup_slack_ns,-0.454858
+checker,synth_cells,49454
+checker,timed_endpoints,75168
+checker,wire_length_um,1.14105e+06
+dungloe,bench_cycles,15151
+dungloe,bench_engines,4
+dungloe,bench_fault_latency_cycles,8
+dungloe,bench_records_per_kcycle,3996
+dungloe,bench_shared_records_per_kcycle,996
+dungloe,cell_area_um2,921.325
+dungloe,core_area_um2,42552.1
+dungloe,die_area_um2,43686.8
+dungloe,excepted_endpoints,1852
+dungloe,exceptions,28
+dungloe,hold_slack_ns,-0.006002
+dungloe,max_delays_ns,10.333
+dungloe,period_ns,1.111
+dungloe,power_mw,1.86151
+dungloe,rate_per_engine,999
+dungloe,setup_slack_ns,-0.000413
+dungloe,synth_cells,5108
+dungloe,timed_endpoints,9433
+dungloe,wire_length_um,46832.9
