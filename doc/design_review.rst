@@ -31,7 +31,7 @@ recorded in the runs table.
      - serious
      - Valid bits in flops cleared by the checker reset, and a core state
        with no current task.
-     - bench run power_loss, bench run resets; four-state power-cycle run on the placed netlists (make check-power-cycle: 11,177 cycles, a park and a loss, no unknown at any VDD flop or output); planned: the same on the final netlist
+     - bench run power_loss, bench run resets; four-state power-cycle run on the placed netlists (make check-power-cycle: 11,177 cycles, a park and a loss, no unknown at any VDD flop or output); and on the final netlists of run 16 (11,177 cycles, 15 faults matched, no unknown at a top output or always-on state element)
    * - 3
      - A return made just before a task switch, or any return at two
        engines, sets the fault register at edge 10.
@@ -66,7 +66,7 @@ recorded in the runs table.
      - serious
      - Contexts written back at the park, CTRL.SAVE holds the park until
        software has read them, and software restores them with the program.
-     - bench run park_wake; four-state power-cycle run on the placed netlists (make check-power-cycle: 11,177 cycles, a park and a loss, no unknown at any VDD flop or output); planned: the same on the final netlist
+     - bench run park_wake; four-state power-cycle run on the placed netlists (make check-power-cycle: 11,177 cycles, a park and a loss, no unknown at any VDD flop or output); and on the final netlists of run 16 (11,177 cycles, 15 faults matched, no unknown at a top output or always-on state element)
    * - 8
      - Context writes were allowed only with checking disabled, so restarting
        one faulted task stopped every stream and gave seven false faults.
@@ -104,7 +104,9 @@ recorded in the runs table.
        session without set_driving_cell, and the flat script judges 8 ps.
      - flat timing script on the placed netlists with ideal clocks (make
        flat-timing): the boundary hold margin of 8 ps is applied in every
-       mode; planned: the same on the routed netlists and SPEF files
+       mode; on the routed netlists and SPEF files of run 16 it fails: hold
+       into the partition -31.0 ps and out of it -25.1 ps at FF, where the
+       partition's views give the top -6.0 ps (runs/first-full-pass.rst)
    * - 12
      - With banks in R0 or MY the address pins are 80 um up the macro, and
        the farthest engine needs about 210 um in its compare cycle (about
@@ -114,8 +116,9 @@ recorded in the runs table.
        pins at the south end, and LVT on the loop.
      - placed timing of the loop at SS: -8.2 ps after setup repair, -3.9 ps
        after the clock tree and repair, -231 ps on global-route parasitics
-       before any repair there (runs table, run 11); not yet within the
-       period on routed parasitics
+       before any repair there (runs table, run 11); -454.9 ps on the
+       routed partition of run 16, whose worst paths run from intake 0 to
+       engine 0's match registers (open)
    * - 13
      - Five VDD_CHK bumps carry about 13 mW each while M8 and M9 went mostly
        to VDD, giving about 4% drop on VDD_CHK.
@@ -125,7 +128,9 @@ recorded in the runs table.
      - IR runs at 1.25 times the estimated power (runs table, runs 7 and
        11): the top holds its share (1.39% worst); the checker, with M6 now
        over the bank row and M5 every 2.7 um, gives 0.67% (VDD_CHK) and
-       0.62% (VSS) against 0.75%; planned: signoff's ir check at both levels
+       0.62% (VSS) against 0.75%; signoff's ir check in run 16: the top
+       passes, the checker reads 1.87% (VDD_CHK) and 1.72% (VSS) against
+       0.6%, worst at the third and fifth queues (open)
    * - 14
      - The reset synchronizers need DFFASRHQNx1, which has no scan twin.
      - minor
@@ -133,14 +138,14 @@ recorded in the runs table.
        bypassed in scan_mode.
      - scan shift simulation on the placed netlists (make check-scan):
        chains 0 to 5 of 1,928 to 1,929 flops, 6 of 930 and 7 of 156 shift
-       through; planned: the same on the final netlists
+       through, and again on the final netlists of run 16
    * - 15
      - Clamps rose only when pwr_chk_good fell without a park request, and a
        dip shorter than a cycle went unseen.
      - minor
      - Clamp whenever pwr_chk_good is low, and hold a loss in a latch until
        the wake.
-     - bench run power_loss; four-state power-cycle run on the placed netlists (make check-power-cycle: 11,177 cycles, a park and a loss, no unknown at any VDD flop or output); planned: the same on the final netlist
+     - bench run power_loss; four-state power-cycle run on the placed netlists (make check-power-cycle: 11,177 cycles, a park and a loss, no unknown at any VDD flop or output); and on the final netlists of run 16 (11,177 cycles, 15 faults matched, no unknown at a top output or always-on state element)
    * - 16
      - The offset between the clk_core and clk_cfg ports had no budget.
      - minor
@@ -148,8 +153,8 @@ recorded in the runs table.
        uncertainty (values corrected in row 27).
      - flat timing script on the placed netlists at SS and FF in func and
        func_chk_off: 86.7 ps setup into clk_cfg, 53.3 ps into clk_core and
-       28 ps hold both ways read from the path reports; planned: the same on
-       the routed netlists
+       28 ps hold both ways read from the path reports; the same
+       uncertainties on the routed netlists of run 16
    * - 17
      - A task migrating while its old queue drains faults as current on two
        cores.
@@ -163,7 +168,7 @@ recorded in the runs table.
      - Estimates 44,000 and 6,000, locked 88,000 and 12,000, utilization
        over both levels measured by our own script.
      - utilization script on the first placed design (53.0% at synthesis,
-       56.6% placed); planned: signoff's size check
+       56.6% placed); signoff's size check passes at both levels (run 16)
    * - 19
      - Records waiting in a queue were excepted from the 9-cycle limit with
        no bound of their own.
@@ -221,7 +226,7 @@ recorded in the runs table.
      - serious
      - Each clamped credit passes two VDD flops on clk_core, and both the
        port and the counter take the second flop.
-     - bench run power_loss; planned: signoff's crossings check with the credit path listed as a synchronizer, four-state power-cycle run on the final netlist
+     - bench run power_loss; signoff's crossings check passes in run 16 with the clamped outputs listed under scheme other (taken on its reason, not verified): the credit path's two flops carry no register names in the netlist, so it is not listed as a synchroniser (open); four-state power-cycle run on the final netlists of run 16
    * - 26
      - With three engines, three cores of one engine each take a wrong return
        that is also a switch. Their six slots end at edge 8, the return check
@@ -241,5 +246,5 @@ recorded in the runs table.
        into clk_core and 28 ps for hold both ways.
      - flat timing script on the placed netlists at SS and FF in func and
        func_chk_off: 86.7 ps setup into clk_cfg, 53.3 ps into clk_core and
-       28 ps hold both ways read from the path reports; planned: the same on
-       the routed netlists
+       28 ps hold both ways read from the path reports; the same
+       uncertainties on the routed netlists of run 16
