@@ -138,10 +138,11 @@ project's sign-off: only SIGNOFF PASS from it is signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, as `.ci/run` calls them (about 30 minutes on 15 cores) |
+| `make ci` | the landing checks, as `.ci/run` calls them (25 to 60 minutes on 15 cores, depending on load) |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, then the project's own checks |
 | `make gds-checker`, `make gds-dungloe` | a level through detailed route, ECO, fill and GDS |
 | `make check-structure`, `make check-power-cycle`, `make flat-timing` | the project's own checks on the final databases |
+| `make picture-final` | the layout pictures of both routed levels in runs/ |
 | `make place-checker`, `make grt-checker` | the partition through placement or global route |
 | `make place-dungloe` | the top on the partition's abstract |
 | `make check-floorplan` | the floorplan and scan targets on the placed partition |
