@@ -206,3 +206,14 @@ Own checks on the final netlists
   delays, where signoff applies its port budgets).
 - `make clock-slew`: N/A (no SDC sets a clock-path slew limit); worst
   clock-pin slew 313.8 ps at SS over 19,160 pins.
+
+A second ECO round on the top
+-----------------------------
+
+In a scratch folder, the ECO stage's script ran once more on run 16's top
+(its 6_eco.odb taken as the routed input), and the fill script after it:
+2 setup endpoints and 113 hold endpoints before the round, 78 hold buffers
+(112 instances new or changed), every net routed again, and then the flow's
+own report reads setup met and hold +3.3 ps at FF. Neither the round nor
+signoff on its result is in the flow or in the figures above; a second
+round for the top is the next step for its last misses.
