@@ -8,7 +8,10 @@ levels and the project's own checks on the final netlists. RTL of commit
 ran at 10 threads up to global route and at 12 threads in detailed route;
 the top at 4 threads. The run is dirty by design: the checker's detailed
 route is bounded at three passes so that every check gets a first figure
-within one session.
+within one session. The detailed route ran with the three-pass bound
+before its comment was corrected in 8f3d193; for that comment-only change
+the route stage's stamp was rewritten by hand, so a clean build of these
+commits runs the same route.
 
 Checker
 -------

@@ -95,7 +95,7 @@ Closed:
   equiv, rtl, size, placement, grid, macros, crossings, power, parasitics,
   corners, sdc, constrained, exceptions; structure passes at the checker
   once its unread scan_mode port is listed (run alone after run 16).
-  Passing at the top only: routing, clocks, ir.
+  Passing at the top only: routing, clocks, ir, goals.
 - Own checks on the final netlists, each seen to fail on its case in
   tests/cases: scan shift through all eight chains, clamps, SLVT share
   (0%), four-state reset, four-state power cycle; utilization (61.5%) and
