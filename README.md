@@ -119,12 +119,16 @@ Open (each in signoff/pending or the runs table):
 - The checker's static IR drop in signoff: 1.87% on VDD_CHK, 1.72% on VSS
   against 0.6%.
 - At the top: setup -0.4 ps on one endpoint, hold -6.0 ps at FF, one pin's
-  slew at 332.8 ps against 320; drc, lvs and levels wait on the checker.
+  slew at 332.8 ps against 320 (a second ECO round, tried in a scratch
+  folder, met setup and hold in the flow's own report; not yet in the
+  flow); drc, lvs and levels wait on the checker.
 - Flat timing over both levels fails with the checker's misses, and shows
   hold into the partition at -31.0 ps at FF where the partition's views
   give the top -6.0 ps.
 - Records of a task still queued on its old core after a migration are not
   ordered (specification, section Open limitations).
+- CI takes 25 to 60 minutes, above its 20-minute aim; the checker's
+  placement is most of it.
 
 ## Tools
 
