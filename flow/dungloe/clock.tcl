@@ -15,10 +15,64 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 15 \
   -sink_clustering_buffer BUFx8_ASAP7_75t_L -repair_clock_nets -apply_ndr none -no_insertion_delay
 
+# ROOT WIRES
+# The wire from a clock mux to its root buffer runs along the west and south
+# strips. Long-wire repair buffers it on a path across the partition, and
+# legalization then moves those buffers out to the nearest strip, which can
+# leave one part far over the limit. The wire is cut here along the strips
+# instead, into equal parts of at most 60 um.
+set wire_length 60.0
+set chip [ord::get_db_block]
+set micron [$chip getDbUnitsPerMicron]
+set partition [[$chip findInst u_checker] getBBox]
+lassign [lmap edge {xMin yMin xMax yMax} {expr {[$partition $edge] / double($micron)}}] left bottom right top
+foreach root {core_clk cfg_clk} {
+  set net [$chip findNet $root]
+  lassign [[$net getFirstOutput] getAvgXY] -> x0 y0
+  set x0 [expr {double($x0) / $micron}]
+  set y0 [expr {double($y0) / $micron}]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach load $loads {
+    lassign [$load getAvgXY] -> x1 y1
+    set x1 [expr {double($x1) / $micron}]
+    set y1 [expr {double($y1) / $micron}]
+    set corner_x $x0
+    set corner_y $y1
+    if {$corner_x > $left && $corner_x < $right && $corner_y > $bottom && $corner_y < $top} {
+      set corner_x $x1
+      set corner_y $y0
+    }
+    set first [expr {abs($corner_x - $x0) + abs($corner_y - $y0)}]
+    set length [expr {$first + abs($x1 - $corner_x) + abs($y1 - $corner_y)}]
+    set parts [expr {int(ceil($length / $wire_length))}]
+    set load_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    for {set part 1} {$part < $parts} {incr part} {
+      set distance [expr {$length * $part / $parts}]
+      if {$distance <= $first} {
+        set fraction [expr {$distance / $first}]
+        set x [expr {$x0 + ($corner_x - $x0) * $fraction}]
+        set y [expr {$y0 + ($corner_y - $y0) * $fraction}]
+      } else {
+        set fraction [expr {($distance - $first) / ($length - $first)}]
+        set x [expr {$corner_x + ($x1 - $corner_x) * $fraction}]
+        set y [expr {$corner_y + ($y1 - $corner_y) * $fraction}]
+      }
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $load_pin -location [list $x $y] \
+        -buffer_name ${root}_root_buffer_$part -net_name ${root}_root_$part
+    }
+    puts [format "clock: %s to %s, %.1f um in %d parts" $root $load_pin $length $parts]
+  }
+}
+
 # LONG WIRES
 # The strips are up to 260 um long, and the builder leaves some branch
 # wires along them unbuffered. Every tree wire over 60 um is split.
-repair_clock_nets -max_wire_length 60
+repair_clock_nets -max_wire_length $wire_length
 
 # PARTITION OFFSET
 # Port budgets at both levels count from the mean clock arrival of the
@@ -72,8 +126,6 @@ proc pin_arrival {name clock} {
   return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise 1] $clock SS]]
 }
 
-set chip [ord::get_db_block]
-set micron [$chip getDbUnitsPerMicron]
 set gate [$chip findInst u_checker_clock_gate.u_icg]
 if {$gate eq "NULL"} {
   error "clock: no instance u_checker_clock_gate.u_icg"
