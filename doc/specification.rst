@@ -1214,15 +1214,32 @@ and have no hold check. The checker's own port budgets follow from the top's.
      - outside delay
      - reason
    * - trcS_data, trcS_valid in
-     - 520 ps
-     - 440 ps outside the die and up to 80 ps for the port buffer and the
-       wire to the checker pin
-   * - every other input and output
-     - 555 ps
-     - half the period, the other half for the top's register and clamp
+     - 500 ps
+     - 440 ps outside the die and the top's port buffer; the top meets the
+       checker's view instead, which allows more because the inputs go
+       straight to registers (trc1_valid arrived 757 ps after the mean in
+       run 20)
+   * - trcS_credit out
+     - 300 ps
+     - the top's credit register lies in the south strip under the pin
+   * - rst, chk_park, cfg_*, rpt_rearm in
+     - 350 ps
+     - the top's registers lie in the west strip beside the pins; run 20's
+       routed top delivered them at most 287 ps after the checker's mean
+       register arrival at SS
+   * - chk_enable in
+     - 450 ps
+     - gated by the power sequencer's window (608 ps in run 20, where the
+       top met the checker's view)
+   * - rpt_ready in
+     - constant 1
+     - tied high by the top, so held by case analysis
+   * - west outputs (chk_idle, cfg_*, rpt_*)
+     - 450 ps
+     - the top's registers and clamps in the west strip
    * - scan_in, scan_out (scan_clk)
-     - 5.0 ns
-     - half the scan_clk period
+     - 3.0 ns
+     - the scan period is 10 ns
 
 IR drop
 ~~~~~~~

@@ -209,6 +209,33 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      - 0
      - 0 after detailed route
      -
+   * - 21a router reserve split, budgets, input registers 20 ps ahead (`checker-run-21.rst`)
+     - RTL of 81062a1, flow of 94bcd5d with the run's changes
+     - checker global route
+     - -197.5 global route before its repair, -158.2 after (243 endpoints)
+     - -10.4 global route
+     - 3,677 buffers at the tree, 147 in the hold stage, 844 at global route
+     - 69 (M4 30, M6 21, M2 17)
+     -
+     - 63,204 standard cells at global route
+   * - 21b as 21a, queue band limit from x 60 um (`checker-run-21.rst`)
+     - as 21a
+     - checker global route, detailed route
+     - -128.7 global route before its repair, -74.8 after (85 endpoints)
+     - -2.1 global route
+     - 4,709 buffers at the tree, 183 in the hold stage, 2,559 at global route
+     - 17 (M5 16, M6 1)
+     - see `checker-run-21.rst`
+     - 66,295 standard cells at global route
+   * - 21d as 21b, input registers at the mean (`checker-run-21.rst`)
+     - the flow committed with the record, from 21b's placement
+     - checker global route, detailed route
+     - -10.4 global route before its repair, -89.2 after (108 endpoints)
+     - -3.4 global route
+     - 3,249 buffers at the tree, 184 in the hold stage, 77 at global route
+     - 0
+     - see `checker-run-21.rst`
+     - 62,318 standard cells at global route
 
 Run 4's repair_timing table::
 

@@ -15,6 +15,11 @@ set_case_analysis 0 [get_ports scan_mode]
 # Functional mode: scan shift off.
 set_case_analysis 0 [get_ports scan_en]
 
+# The top ties the report channel's ready high in every mode (its
+# instance of the partition), so the channel never stalls and no path
+# starts at rpt_ready there; flat timing of both levels reads the same.
+set_case_analysis 1 [get_ports rpt_ready]
+
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -41,8 +46,15 @@ set_output_delay {*}$core -max 300 [get_ports trc*_credit]
 set_output_delay {*}$core -min 0 [get_ports trc*_credit]
 
 # CONFIGURATION, REPORTS AND STATUS
-set west_inputs [get_ports {rst chk_enable chk_park cfg_req cfg_write cfg_addr[*] cfg_wdata[*] rpt_rearm[*] rpt_ready}]
-set_input_delay {*}$core -max 450 $west_inputs
+set west_inputs [get_ports {rst chk_enable chk_park cfg_req cfg_write cfg_addr[*] cfg_wdata[*] rpt_rearm[*]}]
+# The top's registers lie in its west strip beside these pins: on run 20's
+# routed top they arrive at most 287 ps after the partition's mean
+# register arrival at SS (rpt_rearm[5]), so they are budgeted 350 ps.
+# chk_enable, the check enable gated by the power sequencer's window,
+# arrived 608 ps after it there; it keeps 450 ps here, and the top meets
+# the partition's view.
+set_input_delay {*}$core -max 350 [get_ports {rst chk_park cfg_req cfg_write cfg_addr[*] cfg_wdata[*] rpt_rearm[*]}]
+set_input_delay {*}$core -max 450 [get_ports chk_enable]
 set_input_delay {*}$core -min 0 $west_inputs
 set west_outputs [get_ports {chk_idle cfg_busy cfg_ack cfg_err cfg_rdata[*] rpt_flag[*] rpt_valid rpt_core[*] rpt_task[*] rpt_cause[*] rpt_source[*]}]
 set_output_delay {*}$core -max 450 $west_outputs

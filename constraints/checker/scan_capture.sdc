@@ -15,6 +15,11 @@ set_case_analysis 1 [get_ports scan_mode]
 # Capture: scan flops take D, as in functional mode, at scan_clk.
 set_case_analysis 0 [get_ports scan_en]
 
+# The top ties the report channel's ready high in every mode (its
+# instance of the partition), so the channel never stalls and no path
+# starts at rpt_ready there; flat timing of both levels reads the same.
+set_case_analysis 1 [get_ports rpt_ready]
+
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -43,7 +48,7 @@ set_output_delay {*}$scan -max 3000 [get_ports trc*_credit]
 set_output_delay {*}$scan -min 0 [get_ports trc*_credit]
 
 # CONFIGURATION, REPORTS AND STATUS
-set west_inputs [get_ports {rst chk_enable chk_park cfg_req cfg_write cfg_addr[*] cfg_wdata[*] rpt_rearm[*] rpt_ready}]
+set west_inputs [get_ports {rst chk_enable chk_park cfg_req cfg_write cfg_addr[*] cfg_wdata[*] rpt_rearm[*]}]
 set_input_delay {*}$scan -max 3000 $west_inputs
 set_input_delay {*}$scan -min 0 $west_inputs
 set west_outputs [get_ports {chk_idle cfg_busy cfg_ack cfg_err cfg_rdata[*] rpt_flag[*] rpt_valid rpt_core[*] rpt_task[*] rpt_cause[*] rpt_source[*]}]

@@ -3,8 +3,5 @@
 # and hold repair. None are needed at present.
 
 # REPAIR
-# Off for the partition: after any change the stage routes every net again,
-# which here takes as long as the first detailed route (over two hours at
-# eight threads). Its timing misses stand as routed until repair moves ahead
-# of detailed routing.
-set eco_repair 0
+# On, with the changed nets routed alone (flow/lib/eco.tcl, ROUTING).
+set eco_repair 1

@@ -95,16 +95,15 @@ create_blockage -region [list [expr {[lindex $bank_x 2] - 6.4}] [expr {$queue_to
   [expr {[lindex $bank_x 2] + 28.6}] [expr {$bank_y - 3.3}]] -max_density 50
 
 # TASK STATE
-# Placement put the task state's registers low between the second and
-# fourth queue pairs (x 109 to 204 um, y 8 to 55 um from the 10th to the
-# 90th percentile in run 18), where the gather wires cross the third pair,
-# while the engines that read it lie higher and further west. The queue
-# band there is held to 40% so that they move up into the engine band: in
-# run 19b the third pair's overflow fell from about 700 to about 150 and
-# setup at global route from -231.4 ps to -144.6 ps, and the crowding moved
-# west of the band. A placement region for them made global placement
-# diverge (GPL-0305: the region's free area counted every macro).
-create_blockage -region [list 105.0 $core_bottom 205.0 [expr {$queue_top + 1.4}]] -max_density 40
+# Placement puts the task state's registers low in the queue band, where
+# the gather wires cross the queue pairs, while the engines that read it lie
+# higher. The band is held to 40% from x 60 to 205 um so that they move up
+# into the engine band. With the band from x 105 um the crowding moved just
+# west of it and setup at global route was -158.2 ps (run 21a); from x 60 um
+# it was -74.8 ps with 17 overflows (run 21b). A placement region for them
+# made global placement diverge (GPL-0305: the region's free area counted
+# every macro).
+create_blockage -region [list 60.0 $core_bottom 205.0 [expr {$queue_top + 1.4}]] -max_density 40
 
 # KEEP-OUTS
 # A hard blockage round each macro leaves room for pin access and taps.

@@ -50,6 +50,17 @@ proc design_is_routed {} {
   return 0
 }
 
+# The partition's changed nets are routed on their own, since routing every
+# net again there takes hours. The global router keeps the routes of the
+# unchanged nets from here on and routes only the changed ones at the end.
+set eco_route [dict get {checker changed dungloe all} $block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.10
+if {$eco_route eq "changed" && $mode eq $flow_mode} {
+  global_route -start_incremental -allow_congestion
+}
+
 set before [dict create]
 foreach instance [[ord::get_db_block] getInsts] {
   dict set before [$instance getName] [list [[$instance getMaster] getName] [$instance getLocation]]
@@ -129,10 +140,11 @@ foreach instance $changed {
 }
 
 # ROUTING
-# The detailed router does not route a changed net alone on a routed
-# database: with the old wires kept it stopped on broken connectivity in
-# nets next to the changes. Every signal net is therefore routed again,
-# once a round, when any net has lost its wires.
+# At the top every signal net is routed again, once a round, when any net
+# has lost its wires: on run 14's top the detailed router, with the old
+# wires kept, stopped on broken connectivity in nets next to the changes.
+# The partition routes only its changed nets, on guides from the global
+# router's incremental mode.
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL"
@@ -140,17 +152,21 @@ foreach net [[ord::get_db_block] getNets] {
     incr unrouted
   }
 }
+if {$mode eq $flow_mode && $eco_route eq "changed"} {
+  puts "eco: $unrouted nets without wires, routed alone"
+  global_route -end_incremental -congestion_report_file $build_dir/reports/${stage}_congestion.rpt -allow_congestion
+}
 if {$mode eq $flow_mode && $unrouted > 0} {
-  puts "eco: $unrouted nets without wires, every signal net routed again"
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  if {$eco_route eq "all"} {
+    puts "eco: $unrouted nets without wires, every signal net routed again"
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
+    global_route -congestion_report_file $build_dir/reports/${stage}_congestion.rpt -allow_congestion \
+      -congestion_iterations 10
   }
-  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-  set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-  global_route -congestion_report_file $build_dir/reports/${stage}_congestion.rpt -allow_congestion \
-    -congestion_iterations 10
   detailed_route -output_drc $build_dir/reports/${stage}_drc.rpt -verbose 1
 
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -10,7 +10,14 @@ set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+# The router's reserve stands for pin access and the vias of lower layers:
+# 0.25 on M2 to M4, where the cells' pins and the macros' pin edges are and
+# where run 16's detailed route left its violations (M2.S.6, M3.S.6, M4.S.1
+# and M4.S.2), and 0.10 on M5 to M7, which carry no pins. M6 over the banks
+# is the only free horizontal layer there and held the largest overflow
+# (1,018 in run 16, 541 in run 19b).
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.10
 global_route -congestion_report_file $build_dir/reports/5_grt_congestion.rpt -allow_congestion -critical_nets_percentage 10 -resistance_aware \
   -congestion_iterations 10 -verbose
 report_stage_timing 5_grt_before global_routing

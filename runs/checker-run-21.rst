@@ -1,0 +1,112 @@
+Checker run 21
+==============
+
+Run 19b left the checker at 1,225 overflows and -144.6 ps at global route.
+Run 21 changes four things, in four variants that share one synthesis
+(RTL of 81062a1):
+
+* The global router's reserve is 0.25 on M2 to M4 and 0.10 on M5 to M7
+  (0.25 on every layer before). The reserve stands for pin access and the
+  vias of lower layers, and run 16's detailed route left its violations on
+  M2 to M4, while M6 over the banks, the only horizontal layer there, held
+  the largest overflow.
+* The report channel's ready is held at 1 by case analysis, since the top
+  ties it high. Its path to a clock gate's enable was -139.8 ps in run 19b.
+* The west inputs other than chk_enable are budgeted 350 ps instead of
+  450 ps. On run 20's routed top they arrive at most 287 ps after the
+  partition's mean register arrival at SS (rpt_rearm[5]); rpt_rearm[5]
+  paths were -126.4 ps in run 19b.
+* Variants a and b try the trace-input registers 20 ps ahead of the mean
+  register arrival (their clock gates moved further up the tree), and
+  variants b and d widen the queue band's 40% density limit to x 60 to
+  205 um (from 105 to 205 um).
+
+All ran from checkouts with the flow of 94bcd5d plus these changes, into
+build folders of their own, a and b side by side at seven threads. Variant
+c took variant a's placement and variant d took variant b's, each from the
+tree stage with the input-register gates back at the mean; their stage
+stamps were copied with the build folder's path changed, the inputs being
+the same files.
+
+Results at global route
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 19b
+     - 21a
+     - 21b
+     - 21d
+   * - queue band limit from x
+     - 105 um
+     - 105 um
+     - 60 um
+     - 60 um
+   * - input registers ahead of the mean
+     - 0 ps
+     - 20 ps
+     - 20 ps
+     - 0 ps
+   * - hold buffers, tree stage
+     - 3,239
+     - 3,677
+     - 4,709
+     - 3,249
+   * - hold buffers, hold stage and global route
+     - 156 and 1,271
+     - 147 and 844
+     - 183 and 2,559
+     - 184 and 77
+   * - overflow
+     - 1,225
+     - 69
+     - 17
+     - 0
+   * - setup before the stage's repair
+     - -180.0 ps
+     - -197.5 ps
+     - -128.7 ps
+     - -10.4 ps (69 endpoints)
+   * - setup after repair and reroute
+     - -144.6 ps
+     - -158.2 ps
+     - -74.8 ps
+     - -89.2 ps (108 endpoints)
+   * - standard cells
+     - 61,189 (placed)
+     - 63,204
+     - 66,295
+     - 62,318
+
+The reserve took the overflow from over a thousand to tens in every
+variant. Run 21d's global route::
+
+   M2  629160  332266  52.81%  0 / 0 / 0
+   M4  651551  310378  47.64%  0 / 0 / 0
+   M6  897076  417743  46.57%  0 / 0 / 0
+   Total ...                  0 / 0 / 0
+
+Moving the input registers ahead did not save hold buffers. The worst hold
+paths before repair moved one stage on, to the gather registers that the
+input registers feed (g_intake[5].u_intake.gather_data[12]_reg/D at
+-97.8 ps in 21a, -135.0 ps in 21b), and the tree stage took 1,000 to 1,460
+more buffers than with the registers at the mean (21a against 21c, 21b
+against 21d, same placements). The flow keeps them at the mean.
+
+The wider band limit moved the task state out of the queue band: the
+paths from it to the engines' hot_cmp registers, -158.2 ps in 21a, are
+-74.8 ps in 21b. The flow takes it.
+
+In run 21d the stage's own repair made setup worse. On the router's
+parasitics before repair the worst path was -10.4 ps; repair reached
++20.1 ps (101 resizes, 182 buffers from repair_design, 77 hold buffers),
+and after the changed nets were routed again it read -89.2 ps. The worst
+path then has a BUFx3 (place11247) driving 28.4 fF with a 160 ps slew,
+where the placement estimate of a changed net was far shorter than its
+new route. This is not yet fixed.
+
+Run 21b went on to detailed routing first, at eight threads, since its
+global route ended first; run 21d followed at seven threads on the same
+flow as the one committed with this record.
