@@ -36,6 +36,15 @@ modes = ["func"]
 output_ns = [0.0, 0.3]
 against = "mean"
 
+# The top's registers for these inputs lie in its west strip beside the
+# pins; run 20's routed top delivered them at most 287 ps after the
+# partition's mean register arrival at SS.
+[[timing.port]]
+name = ["rst", "chk_park", "cfg_*", "rpt_rearm*"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+against = "mean"
+
 [[timing.port]]
 name = ["rst", "chk_*", "cfg_*", "rpt_*", "scan_*"]
 modes = ["func"]
