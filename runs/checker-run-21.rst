@@ -107,6 +107,37 @@ path then has a BUFx3 (place11247) driving 28.4 fF with a 160 ps slew,
 where the placement estimate of a changed net was far shorter than its
 new route. This is not yet fixed.
 
-Run 21b went on to detailed routing first, at eight threads, since its
-global route ended first; run 21d followed at seven threads on the same
-flow as the one committed with this record.
+The stage's repair was also tried on run 21d's database with the whole
+design routed again afterwards (the first route's settings, critical nets
+and resistance-aware) instead of only the changed nets: -85.6 ps, 217
+endpoints. So the incremental reroute is not the cause; the nets that
+repair makes non-critical lose their priority in the router and come
+back longer.
+
+Detailed route
+--------------
+
+Run 21b's detailed route was started first and stopped in its second
+pass, in favour of run 21d, the committed flow, which then ran alone at
+14 threads (route bound 21 passes). The violations after each pass::
+
+   pass      0       1       2       3       4       5
+   21d   87,303  61,154  65,792  44,279  38,322  35,270
+
+Passes took 20 to 38 minutes. After the second pass the violations lay on
+M2 to M5 (eolKeepOut 9,564 on M2, 8,631 on M4, 5,266 on M3; shorts 4,487
+on M2, 3,558 on M4, 3,321 on M3), with M7 nearly clean, although global
+route had no overflow. At about 3,000 fewer each pass the bound would be
+reached well above zero, so the route does not converge on this
+placement.
+
+A global route with the reserve on M2 to M4 raised to 0.45 (run 21d's
+tree-stage database, no repair) moved demand up as intended (M5 from 24%
+to 41%, M7 from 12% to 21%) but gave 544 overflows on the horizontal
+layers (M6 216, M4 151, M2 139) and -201.5 ps. Horizontal capacity is what
+the checker lacks: over the bank row M6 is the only free horizontal layer,
+and below it M2 and M4 also serve pin access. The next step is the floorplan's
+horizontal supply, not the router's settings.
+
+Not run on run 21: detailed route to the end, ECO, final, GDS, views and
+every sign-off check on a routed database.

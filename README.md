@@ -27,20 +27,22 @@ and 8f3d193, RTL of 78f2041), and the checker's routed and final figures
 below come from it. Since then the checker has gained a register ahead of
 the compare (81062a1), and the flow a designed clock tree with a 65 ps
 clock-path slew limit, SLVT for setup repair, port buffers, repair on
-global-route parasitics, the queue grid, two ECO rounds at the top, views
-with derated checks, and a GDS streamed from the database. Runs 17, 18,
-19a and 19b took the checker to global route; none meets the gate for
-detailed routing (zero overflow, setup near -55 ps), so no routed checker
-reflects the changes yet. Run 20 took the top's new flow to GDS on run 16's
-routed checker, and signoff's slack, electrical, clocks and sdc checks pass
-on it. The figures of the current flow at commit 5095984 are run 19b's at
-global route and run 20's at the top; `runs/README.rst` names the run
-behind each figure, and runs/signoff.csv holds the figures that `signoff
-run --record` wrote for run 16.
+global-route parasitics, the queue grid, the router's reserve split by
+layer, ECO repair with only the changed nets routed, two ECO rounds at the
+top, views with derated checks, and a GDS streamed from the database. Run
+21d, the committed flow, reaches global route without overflow, but its
+detailed route does not converge (35,270 violations after six passes), so
+no routed checker reflects the changes yet. Run 20 took the top's flow to
+GDS on run 16's routed checker, and signoff's slack, electrical, clocks and
+sdc checks pass on it. The checker's figures of the current flow are run
+21d's at global route (flow of 47de4a4, with a comment in the floorplan
+script differing), and the top's are run 20's; `runs/README.rst` names the
+run behind each figure, and runs/signoff.csv holds the figures that
+`signoff run --record` wrote for run 16.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 900 MHz at SS, 5% OCV, 3% setup uncertainty | checker at global route after its repair: -154.6 ps (run 17), -144.6 ps (run 19b, 286 endpoints), against -418.2 ps before repair in run 16; checker routed -454.9 ps (run 16); top +17.1 ps in signoff's slack (run 20); flat -445.0 ps (run 16) | runs 16, 17, 19b, 20 |
+| clock | 900 MHz at SS, 5% OCV, 3% setup uncertainty | checker at global route after its repair: -154.6 ps (run 17), -144.6 ps (run 19b, 286 endpoints), -89.2 ps (run 21d, 108 endpoints; -10.4 ps before the repair), against -418.2 ps before repair in run 16; checker routed -454.9 ps (run 16); top +17.1 ps in signoff's slack (run 20); flat -445.0 ps (run 16) | runs 16, 17, 19b, 20, 21 |
 | hold | 8 ps at FF (14 ps inside the checker) | checker -80.3 ps routed (run 16); top +4.7 ps at FF in signoff's slack, every mode (run 20); flat -69.7 ps, -31.0 ps at the boundary (run 16); flat on run 20's top with run 16's checker: -67.6 ps inside the checker, +1.8 ps at the boundary at FF | runs 16, 20 |
 | clock tree | signoff's clocks check, clock-pin slew at most 60 ps at TT | checker, run 16: slew 276.3 ps at TT on 843 pins, port skew 82.2 ps (55.6); the designed tree on run 16's placement, before repair: 10 pins over 60 ps at TT (234 before); macros 37 to 47 ps ahead of the registers at FF (run 17); top passes signoff's clocks check, slew 44.1 ps at TT (run 20) | runs 16, 17, 20 |
 | fault latency | at most 9 cycles | 8 (bench_fault_latency_cycles) | bench, RTL of 81062a1 |
@@ -50,8 +52,8 @@ run --record` wrote for run 16.
 | SLVT share | at most 25% | checker at global route 2.37% (run 17), 2.08% (run 19a); 0% at final in run 16, before SLVT was allowed | runs 16, 17, 19a |
 | die | 1.6:1, at most 43,687 um2 | 264.384 x 165.24 um | run 2 |
 | routing layers | signals on M1 to M7 | M2 to M7, checked by the floorplan script | run 2 |
-| global route overflow | none | checker 1,933 (run 16), 1,486 (run 17), 3,638 (run 18), 1,063 (run 19a), 1,225 (run 19b, the current floorplan); top 0 | runs 16 to 20 |
-| detailed route | no violation | checker 25,779 after three passes (bounded, run 16); top 0 | run 16 |
+| global route overflow | none | checker 1,933 (run 16), 1,486 (run 17), 3,638 (run 18), 1,063 (run 19a), 1,225 (run 19b), 0 (run 21d, the committed flow); top 0 | runs 16 to 21 |
+| detailed route | no violation | checker 25,779 after three passes (bounded, run 16); 35,270 after six passes of run 21d, not converging; top 0 | runs 16, 21 |
 | static IR drop | 3% at 1.25x workload power (0.6% checker, 1.8% top in the limits) | checker 1.87% VDD_CHK, 1.72% VSS in signoff's ir (run 16); 0.51% and 0.46% with the queue grid now in the flow, on run 16's database with only the grid rebuilt (runs/checker-ir-grid.rst); top passes signoff's ir | run 16 |
 | unclamped checker outputs | none | 100 outputs, 100 clamps, on the final top (`make check-clamps`) | run 16 |
 | scan shift | every chain shifts | chains 0 to 5 of 1,928 to 1,929 flops, 6 of 930 and 7 of 156 pass on the final netlists (`make check-scan`, 12,659 scan flops) | run 16 |
@@ -135,17 +137,19 @@ Closed:
   both levels and these checks.
 
 Open (each in signoff/pending or the runs table):
-- The checker's global route: 1,225 overflows in run 19b, the current
-  floorplan (1,063 in run 19a, 1,933 in run 16). Limiting the queue band
-  from x 105 to 205 um moved the task state up and cleared the third
-  queue pair, and the crowding now sits at x 90 to 110 um. Detailed
-  routing waits for zero overflow; run 16's bounded route (25,779
-  violations) is the last routed checker, so its drc, lvs and routing
-  checks fail (runs/checker-closure.rst).
-- The checker's timing: -144.6 ps at global route after its repair (run
-  19b, worst from the engine's record to the bank request), -454.9 ps
-  routed in run 16. The trace input registers take about 2,700 of the
-  tree stage's hold buffers even with their clock gates moved up.
+- The checker's detailed route. With the router's reserve split by layer
+  and the task state's band widened, global route has no overflow (run
+  21d, the committed flow), but its detailed route falls by only about
+  3,000 violations a pass (35,270 after six), on M2 to M5. A global route
+  with more reserve on M2 to M4 overflowed on the horizontal layers, so the
+  floorplan's horizontal supply is the next step (runs/checker-run-21.rst).
+  Run 16's bounded route (25,779 violations) is the last routed checker,
+  so its drc, lvs and routing checks fail.
+- The checker's timing: -89.2 ps at global route after the stage's repair
+  (run 21d; -10.4 ps before it, the repaired nets then routed longer than
+  their placement estimate), -454.9 ps routed in run 16. The ECO stage now
+  repairs the checker with its changed nets routed alone, not yet run on a
+  routed checker.
 - The checker's clock tree is not yet judged routed; run 16's fails the
   clocks check and the clock-pin slew script.
 - The checker's static IR drop: 1.87% / 1.72% in run 16's signoff. The
@@ -157,7 +161,13 @@ Open (each in signoff/pending or the runs table):
   levels wait on the checker; run 20's top passes slack, electrical,
   clocks and sdc on run 16's checker.
 - Flat timing over both levels fails with the checker's misses
-  (func: setup -443.9 ps at SS and hold -67.6 ps at FF inside the checker, on run 20's top with run 16's checker); at the boundary it now passes, +68.3 ps setup and +1.8 ps hold at FF against -31.0 ps in run 16. The clock-slew script fails on run 16's checker tree (1,220 pins over 65 ps at SS) and on one top pin (wire686/A, 80.4 ps at SS).
+  (func: setup -443.9 ps at SS and hold -67.6 ps at FF inside the checker,
+  on run 20's top with run 16's checker); at the boundary it passes, +68.3
+  ps setup and +1.8 ps hold at FF against -31.0 ps in run 16. The
+  clock-slew script fails on run 16's checker tree (1,220 pins over 65 ps
+  at SS) and on one top pin (wire686/A, 80.4 ps at SS); the top's clock
+  script now cuts that root wire along the strips (on run 20's placement
+  its worst clock pin went from 72.7 to 57.2 ps at SS), not yet routed.
 - Records of a task still queued on its old core after a migration are not
   ordered (specification, section Open limitations).
 - CI took 26 minutes at 5095984 (clean clone, 7 passed), above its
