@@ -44,8 +44,19 @@ What the stage does now
 * If any instance is new or changed, every signal net loses its wires and
   is routed again, globally and in detail, with the route stage's settings.
 
-On the top this takes about as long as its first detailed route. On the
-partition the first detailed route takes over two hours at eight threads,
-so flow/checker/eco.tcl turns repair off there (eco_repair 0) until timing
-is repaired ahead of detailed routing. The partition's routed misses
-therefore stand as routed.
+On the top this takes about as long as its first detailed route. The
+partition's first detailed route takes hours, so there the stage now
+routes only the changed nets: the global router's incremental mode is
+opened before repair, so that it keeps the routes of the unchanged nets,
+and closed after the changed nets lose their wires; the detailed router
+then runs over the kept wires.
+
+This differs from the last row of the table above, where the guides were
+made for the changed nets alone after a full global route. It was tried
+once, on a copy of run 16's routed partition with ten hold buffers
+inserted by hand, at one thread: the incremental global route took 15 s
+to open and under a second to close, and the detailed router finished pin
+access and went into its first pass without an error. The trial was
+stopped there, because run 16's own 25,779 violations made the pass
+meaningless as a measure. No ECO has yet run this way on a routed
+partition, so whether it converges is open.
