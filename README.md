@@ -170,8 +170,9 @@ Open (each in signoff/pending or the runs table):
   its worst clock pin went from 72.7 to 57.2 ps at SS), not yet routed.
 - Records of a task still queued on its old core after a migration are not
   ordered (specification, section Open limitations).
-- CI took 26 minutes at 5095984 (clean clone, 7 passed), above its
-  20-minute aim; the checker's placement is most of it.
+- CI took 29.5 minutes at f39f0d2 (clean clone, empty HOME, 7 passed, run
+  at low priority beside a 14-thread route) and 26 minutes at 5095984,
+  above its 20-minute aim; the checker's placement is most of it.
 
 ## Tools
 
