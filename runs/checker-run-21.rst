@@ -121,23 +121,51 @@ Run 21b's detailed route was started first and stopped in its second
 pass, in favour of run 21d, the committed flow, which then ran alone at
 14 threads (route bound 21 passes). The violations after each pass::
 
-   pass      0       1       2       3       4       5
-   21d   87,303  61,154  65,792  44,279  38,322  35,270
+   pass      0       1       2       3       4       5       6       7
+   21d   87,303  61,154  65,792  44,279  38,322  35,270  33,170  31,719
 
-Passes took 20 to 38 minutes. After the second pass the violations lay on
+Passes took 15 to 38 minutes. After the second pass the violations lay on
 M2 to M5 (eolKeepOut 9,564 on M2, 8,631 on M4, 5,266 on M3; shorts 4,487
 on M2, 3,558 on M4, 3,321 on M3), with M7 nearly clean, although global
-route had no overflow. At about 3,000 fewer each pass the bound would be
-reached well above zero, so the route does not converge on this
-placement.
+route had no overflow. At 1,500 to 3,000 fewer each pass the bound would be reached well
+above zero, so the route does not converge on this placement.
 
 A global route with the reserve on M2 to M4 raised to 0.45 (run 21d's
 tree-stage database, no repair) moved demand up as intended (M5 from 24%
 to 41%, M7 from 12% to 21%) but gave 544 overflows on the horizontal
-layers (M6 216, M4 151, M2 139) and -201.5 ps. Horizontal capacity is what
-the checker lacks: over the bank row M6 is the only free horizontal layer,
-and below it M2 and M4 also serve pin access. The next step is the floorplan's
-horizontal supply, not the router's settings.
+layers (M6 216, M4 151, M2 139) and -201.5 ps. Horizontal capacity runs short:
+over the bank row M6 is the only free horizontal layer, and below it M2
+and M4 also serve pin access in the crowded engine band (next section).
+The next step is the placement, not the router's settings.
+
+Where the cells are
+-------------------
+
+Run 21d's standard cells (67,000 with taps) cover 9,735 um2, 44% of the
+rows' 22,135 um2. Their spread is far from even. Cell area per 10 um
+square of the global-route database, in percent, from y 0 at the bottom
+(x 0 to 240 um from the left)::
+
+    80    0  0  0  9 25 32 20  0  0  0 17 23 25 26 14  0  0  0 26 31 23  5  0  0  0
+    70    0  0  0 24 62 75 54 19 20 22 46 68 69 71 35 16 15 18 57 64 64 28 17 20 11
+    60    0  0  0 25 61 63 65 80 76 76 68 71 74 83 41 38 40 51 65 85 73 66 64 62 58
+    50    0  0  0 28 67 68 63 64 72 77 71 68 68 68 39 49 59 52 72 94 88 71 90 89 65
+    40    0  0  0 23 76 94 79 61 65 77 72 65 74 56 34 42 42 44 69 81 64 68 79 73 58
+    30    0  0  0  4  8 33 29 27 24  9 23 37 37 41 14  3 21 34 33 13  8 52 63 58 52
+    20   23 25 28 16  0 21 21 21 16  0 12 27 28 26  6  0 17 29 29  7  0 48 60 59 44
+    10   54 58 63 38  0 20 29 28 13  0  9 29 29 30  9  0 16 30 31 10  0 46 62 59 52
+     0   59 82 84 67 48 56 32 35 27 20 22 32 35 35 21 21 26 37 34 24 36 66 63 56 46
+
+The engine band (y 40 to 70 um) runs at 60 to 94%, while the bank
+channels above it (15 to 25%, under their 30% limit) and the queue band
+from x 60 to 205 um (10 to 40%, under its 40% limit) stay light. The
+density limits that moved the crossbar and the task state out of those
+areas put every other cell into the engine band, and the tree, repair and
+hold buffers are added where their loads are. This is where the detailed
+route's violations on M2 to M4 come from, while M7 stays nearly empty.
+Spreading the engine band (looser channel and band limits, or a limit on
+the engine band itself) is the next placement change, to be judged by
+this map and by the detailed route's first passes.
 
 Not run on run 21: detailed route to the end, ECO, final, GDS, views and
 every sign-off check on a routed database.

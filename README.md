@@ -31,7 +31,7 @@ global-route parasitics, the queue grid, the router's reserve split by
 layer, ECO repair with only the changed nets routed, two ECO rounds at the
 top, views with derated checks, and a GDS streamed from the database. Run
 21d, the committed flow, reaches global route without overflow, but its
-detailed route does not converge (35,270 violations after six passes), so
+detailed route does not converge (31,719 violations after eight passes), so
 no routed checker reflects the changes yet. Run 20 took the top's flow to
 GDS on run 16's routed checker, and signoff's slack, electrical, clocks and
 sdc checks pass on it. The checker's figures of the current flow are run
@@ -53,7 +53,7 @@ run behind each figure, and runs/signoff.csv holds the figures that
 | die | 1.6:1, at most 43,687 um2 | 264.384 x 165.24 um | run 2 |
 | routing layers | signals on M1 to M7 | M2 to M7, checked by the floorplan script | run 2 |
 | global route overflow | none | checker 1,933 (run 16), 1,486 (run 17), 3,638 (run 18), 1,063 (run 19a), 1,225 (run 19b), 0 (run 21d, the committed flow); top 0 | runs 16 to 21 |
-| detailed route | no violation | checker 25,779 after three passes (bounded, run 16); 35,270 after six passes of run 21d, not converging; top 0 | runs 16, 21 |
+| detailed route | no violation | checker 25,779 after three passes (bounded, run 16); 31,719 after eight passes of run 21d, not converging; top 0 | runs 16, 21 |
 | static IR drop | 3% at 1.25x workload power (0.6% checker, 1.8% top in the limits) | checker 1.87% VDD_CHK, 1.72% VSS in signoff's ir (run 16); 0.51% and 0.46% with the queue grid now in the flow, on run 16's database with only the grid rebuilt (runs/checker-ir-grid.rst); top passes signoff's ir | run 16 |
 | unclamped checker outputs | none | 100 outputs, 100 clamps, on the final top (`make check-clamps`) | run 16 |
 | scan shift | every chain shifts | chains 0 to 5 of 1,928 to 1,929 flops, 6 of 930 and 7 of 156 pass on the final netlists (`make check-scan`, 12,659 scan flops) | run 16 |
@@ -140,9 +140,11 @@ Open (each in signoff/pending or the runs table):
 - The checker's detailed route. With the router's reserve split by layer
   and the task state's band widened, global route has no overflow (run
   21d, the committed flow), but its detailed route falls by only about
-  3,000 violations a pass (35,270 after six), on M2 to M5. A global route
-  with more reserve on M2 to M4 overflowed on the horizontal layers, so the
-  floorplan's horizontal supply is the next step (runs/checker-run-21.rst).
+  3,000 violations a pass (31,719 after eight), on M2 to M5. The cells
+  fill 44% of the rows overall but 60 to 94% of the engine band, because
+  the density limits on the bank channels and the queue band push every
+  other cell there; spreading it is the next placement change
+  (runs/checker-run-21.rst).
   Run 16's bounded route (25,779 violations) is the last routed checker,
   so its drc, lvs and routing checks fail.
 - The checker's timing: -89.2 ps at global route after the stage's repair
