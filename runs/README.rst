@@ -236,6 +236,15 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      - 0
      - see `checker-run-21.rst`
      - 62,318 standard cells at global route
+   * - 22 as 21d, channel limit 40%, queue band limit 50% (`checker-run-21.rst`)
+     - flow of 0a2b76c with the two limits changed
+     - checker global route
+     - -196.3 global route before its repair, -98.9 after
+     - -4.7 global route
+     - 4,762 buffers at the tree, 164 in the hold stage, 536 at global route
+     - 19 (M4 9, M5 6)
+     -
+     -
 
 Run 4's repair_timing table::
 

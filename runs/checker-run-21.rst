@@ -167,5 +167,31 @@ Spreading the engine band (looser channel and band limits, or a limit on
 the engine band itself) is the next placement change, to be judged by
 this map and by the detailed route's first passes.
 
-Not run on run 21: detailed route to the end, ECO, final, GDS, views and
+Run 22 tried the first half of that: the channels' limit raised from 30%
+to 40% and the queue band's from 40% to 50%, from a new floorplan on run
+21d's synthesis at 14 threads, to global route. It did not spread the
+engine band, which still runs at 54 to 85% at global route, while the
+channels rose only to about 30%. It cost timing and hold buffers instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 21d
+     - 22
+   * - hold buffers, tree stage, hold stage and global route
+     - 3,249, 184 and 77
+     - 4,762, 164 and 536
+   * - overflow
+     - 0
+     - 19
+   * - setup before and after the stage's repair
+     - -10.4 and -89.2 ps
+     - -196.3 and -98.9 ps
+
+The flow keeps run 21d's limits. Global placement puts the engine band's
+cells where their nets pull them whatever room the limits leave beside
+it, so a limit on the engine band itself is what remains to be tried.
+
+Not run on runs 21 and 22: detailed route to the end, ECO, final, GDS, views and
 every sign-off check on a routed database.
