@@ -128,7 +128,8 @@ Passes took 15 to 38 minutes. After the second pass the violations lay on
 M2 to M5 (eolKeepOut 9,564 on M2, 8,631 on M4, 5,266 on M3; shorts 4,487
 on M2, 3,558 on M4, 3,321 on M3), with M7 nearly clean, although global
 route had no overflow. At 1,500 to 3,000 fewer each pass the bound would be reached well
-above zero, so the route does not converge on this placement.
+above zero, so the route does not converge on this placement. It was
+stopped during its ninth pass, to free the machine for run 22 (below).
 
 A global route with the reserve on M2 to M4 raised to 0.45 (run 21d's
 tree-stage database, no repair) moved demand up as intended (M5 from 24%
