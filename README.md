@@ -143,8 +143,9 @@ Open (each in signoff/pending or the runs table):
   3,000 violations a pass (31,719 after eight), on M2 to M5. The cells
   fill 44% of the rows overall but 60 to 94% of the engine band, because
   the density limits on the bank channels and the queue band push every
-  other cell there; spreading it is the next placement change
-  (runs/checker-run-21.rst).
+  other cell there. Looser limits beside it did not spread it and cost
+  timing (run 22), so a limit on the engine band itself is the next
+  placement change (runs/checker-run-21.rst).
   Run 16's bounded route (25,779 violations) is the last routed checker,
   so its drc, lvs and routing checks fail.
 - The checker's timing: -89.2 ps at global route after the stage's repair
