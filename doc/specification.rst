@@ -964,8 +964,17 @@ Data flows from south to north.
   two banks each way (4 x 230), the program write data (230) and the
   requests. Over a bank only M6 runs horizontally, so the crossbar's logic
   is kept in the engine band, where every layer is free: the channels carry
-  a partial placement blockage (30%) above the lowest 6 um of the bank row,
-  which leaves room for the pin and hold buffers at the banks' pins.
+  a partial placement blockage (60%) above the lowest 6 um of the bank row,
+  and the queue band from x 60 to 205 um one of 80%, so that global
+  placement, whose target density of 0.6 applies on top of a blockage's
+  limit, fills the channels to at most 36%, the queue band to 48% and any
+  other bin to 60% of its rows. The limits are chosen so that the free rows
+  hold the cells at that target; where they could not, global placement
+  raised the target for every bin, and up to run 22 the engine band filled
+  to 67 to 77% (Runs record of runs 23 and 24).
+* Every cell of the checker is padded by one site on each side in global
+  placement and in every legalization, so that neighbouring cells' pins
+  are not all reached over the same M2 and M3 tracks.
 * The clock enters at the middle of the checker's west edge, and its tree is
   driven from the centre of the checker.
 
@@ -1031,11 +1040,17 @@ on M5 to M7, and the checker's power pins are its M7 straps. The top carries
 VDD, VDD_CHK and VSS on M8 and M9 from the bumps. The VDD straps cross the
 checker to reach the L.
 
-In the checker the M5 straps stand every 2.7 um, so that each queue has
-three or more of each rail over it, and the M6 straps every 10.8 um across
-the whole partition. M6 over the banks is needed because an M5 strap alone
-drops far too much over a bank's 84 um, and it is kept sparse there because
-the crossbar's buses share that layer.
+In the checker the M5 straps stand every 5.4 um over the rows and every
+2.7 um over the banks and the context store, whose M4 rails reach the grid
+only through them; each queue has a grid of its own (M5 every 1.5 um, M6
+every 5.4 um, an M7 pair beside its middle). The M6 straps stand every
+10.8 um across the whole partition. M6 over the banks is needed because an
+M5 strap alone drops far too much over a bank's 84 um, and it is kept
+sparse there because the crossbar's buses share that layer. The core's M5
+straps were every 2.7 um up to run 24: their M2 to M5 via stacks close an
+M3 track each, and the detailed route's first pass left 4,378 metal
+spacing violations on M3 with them against 2,416 at 5.4 um (runs 24a and
+24b, the Runs record of runs 23 and 24).
 
 Bump sites lie on a 50 um grid at (25 + 50i, 25 + 50j) um from the die's
 lower left corner, five columns by three rows on this die. The rail of site

@@ -245,6 +245,42 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      - 19 (M4 9, M5 6)
      -
      -
+   * - 23 engine band held to 50% (`checker-run-24.rst`)
+     - flow of dcd9884 with the changes of run 24 and a 50% engine-band limit
+     - checker global placement, stopped
+     -
+     -
+     -
+     -
+     -
+     - global placement raised its target to 0.99 (GPL-0302), utilization of the free area 98.3%
+   * - 24a limits within the target, padding, two repair rounds (`checker-run-24.rst`)
+     - as 23 without the engine-band limit: channels 60%, queue band 80%
+     - checker global route, two detailed-route passes
+     - -259.1 global route before its repair, -113.6 after the first round, -94.3 after the second (61 endpoints)
+     - -2.3 global route
+     - 3,053 buffers at the tree, 272 and 26 at global route
+     - 65 (M6 26, M4 17, M2 16)
+     - 66,544 and 32,912 after passes 0 and 1
+     - densest placed bin 63%
+   * - 24b as 24a, core M5 straps every 5.4 um (`checker-run-24.rst`)
+     - as 24a
+     - checker global route, ten detailed-route passes
+     - -190.8 global route before its repair, -134.8 after the first round, -87.0 after the second (81 endpoints)
+     - -3.5 global route
+     - 3,078 buffers at the tree, 756 and 68 at global route
+     - 73 (M6 35, M5 22, M4 10)
+     - 57,264 after pass 0, 28,092, 28,108, 11,269, 7,907, 6,366, 5,472, 4,849, 4,455, 3,984 after pass 9
+     - densest placed bin 59%; drop estimate 0.44% / 0.45%
+   * - 24c as 24b, channels 45%, queue band 60% (`checker-run-24.rst`)
+     - as 24a
+     - checker global route
+     - -211.2 global route before its repair, -113.7 after the second round (172 endpoints)
+     - -6.4 global route
+     - 3,109 buffers at the tree
+     - 36
+     -
+     - target raised to 0.65 (GPL-0302)
 
 Run 4's repair_timing table::
 

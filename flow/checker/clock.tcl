@@ -73,7 +73,7 @@ foreach instance [$chip getInsts] {
   }
 }
 puts "clock: $gate_copies clock gate copies for registers spread over more than $gate_span_um um"
-detailed_placement
+legalize
 
 # SCAN ORDER
 # Placement stitched the chains in bands regardless of clock gates, and a
@@ -246,7 +246,7 @@ foreach pin $macro_clock_pins {
   $buffer setPlacementStatus PLACED
   incr index
 }
-detailed_placement
+legalize
 
 estimate_parasitics -placement
 foreach pin $macro_clock_pins {

@@ -52,11 +52,24 @@ foreach bank $banks x $bank_x orient {R180 R180 MX MX} {
   place_on_grid $bank $x $bank_y $orient
 }
 
+# DENSITY LIMITS
+# Global placement fills a bin to its target density (place_density, 0.6)
+# times a partial blockage's limit, counting each cell with its padding. When
+# the rows left free cannot hold the cells at that target, it raises the
+# target for every bin (GPL-0302): to 0.77 in run 21d, whose channel and
+# queue-band limits of 30% and 40% left too little room, so that the engine
+# band filled to 77% of its padded rows (60 to 94% of the rows in cells at
+# global route) while the channels and the queue band held 23% and 31%.
+# Its detailed route stalled above 30,000 violations on M2 to M5. The limits
+# below leave the free rows able to hold the cells at 0.6 (about 58% with
+# padding), so that no bin is filled beyond 60%, the channels to 36% and the
+# queue band to 48%.
+#
 # The placer would fill the channels with the crossbar's bank side, whose
 # buses then cross the banks on M6, the only free horizontal layer there.
-# A partial blockage keeps room for pin buffers and hold buffers and moves
-# the rest into the engine band, where every layer is free.
-set channel_density 30
+# A partial blockage keeps the channels lighter than the engine band and
+# moves the rest into it, where every layer is free.
+set channel_density 60
 foreach {left right} [list [expr {$core_left + $bank_width}] [lindex $bank_x 1] \
     [expr {[lindex $bank_x 1] + $bank_width}] [lindex $bank_x 2] \
     [expr {[lindex $bank_x 2] + $bank_width}] [lindex $bank_x 3]] {
@@ -87,12 +100,7 @@ foreach instance [concat $banks $context_store $queues] {
   $instance setPlacementStatus FIRM
 }
 
-# The band between the third queue pair and bank 2 held nearly all of the
-# last detailed-route violations of run 11. Global placement keeps it at
-# half density.
 set queue_top [expr {$queue_y + 28.0}]
-create_blockage -region [list [expr {[lindex $bank_x 2] - 6.4}] [expr {$queue_top + 1.4}] \
-  [expr {[lindex $bank_x 2] + 28.6}] [expr {$bank_y - 3.3}]] -max_density 50
 
 # TASK STATE
 # Placement puts the task state's registers low in the queue band, where
@@ -103,7 +111,7 @@ create_blockage -region [list [expr {[lindex $bank_x 2] - 6.4}] [expr {$queue_to
 # it was -74.8 ps with 17 overflows (run 21b). A placement region for them
 # made global placement diverge (GPL-0305: the region's free area counted
 # every macro).
-create_blockage -region [list 60.0 $core_bottom 205.0 [expr {$queue_top + 1.4}]] -max_density 40
+create_blockage -region [list 60.0 $core_bottom 205.0 [expr {$queue_top + 1.4}]] -max_density 80
 
 # KEEP-OUTS
 # A hard blockage round each macro leaves room for pin access and taps.
@@ -160,7 +168,12 @@ set_voltage_domain -name Core -power VDD_CHK -ground VSS
 define_pdn_grid -name core -voltage_domains Core -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+# M5 straps every 5.4 um over the rows. At 2.7 um their M2 to M5 via stacks
+# took an M3 track every 1.35 um: run 16's detailed route left 2,579 metal
+# spacing violations to VSS on M3 beside them, and with the straps at
+# 5.4 um the first pass of run 24 left 2,416 on M3 where the same flow with
+# 2.7 um left 4,378 (57,264 violations in all against 66,544).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 # M6 covers the banks too, because their M5 straps alone drop far too much
 # over 84 um, but sparsely: the rest of M6 over the bank row carries the
 # crossbar.
@@ -225,5 +238,12 @@ foreach queue $queues {
 define_pdn_grid -name macros -macro -cells [list fakeram7_256x256 fakeram7_64x256] \
   -voltage_domains Core -halo [list $keep_out $keep_out $keep_out $keep_out]
 add_pdn_connect -grid macros -layers {M4 M5}
+# The banks and the context store keep M5 straps every 2.7 um of their own:
+# their M4 rails reach the grid only through the M5 straps over them, and
+# with the core's at 5.4 um the drop estimate rose from 0.30% to 0.44% on
+# VDD_CHK, worst in the banks (run 24b's placement, make ir-checker); with
+# these 0.35% (VSS 0.45%, worst beside the east side of queue 7).
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen

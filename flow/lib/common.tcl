@@ -71,6 +71,20 @@ proc set_parasitics {} {
   set_wire_rc -clock -layer M5
 }
 
+# LEGALIZATION
+# The partition's legalizer pads every cell by one site on each side,
+# as global placement pads it, so that neighbouring cells' pins are not all
+# reached over the same M2 and M3 tracks: run 16's detailed route left
+# 4,481 end-of-line keep-out and 1,457 short violations on M2 in the engine
+# band, where cells covered 60 to 94% of the rows. The top is sparse and
+# keeps no padding.
+proc legalize {args} {
+  global block
+  set pad [dict get {checker 1 dungloe 0} $block]
+  set_placement_padding -global -left $pad -right $pad
+  detailed_placement {*}$args
+}
+
 # SETUP REPAIR
 # Only setup repair may use SLVT cells, so that they stay on the paths it
 # repairs and the share stays well under the specification's 25%.

@@ -12,7 +12,7 @@ set_dont_use $dont_use_cells
 source [file join $flow_root $block clock.tcl]
 
 # LEGALIZATION
-detailed_placement
+legalize
 check_placement -verbose
 # The skew figure includes the clock gates' enable checks, whose clock pins
 # sit a subtree ahead of their registers. The latency report gives the
@@ -39,7 +39,7 @@ set_dont_use $dont_use_cells
 repair_setup -setup_margin 50 -repair_tns 100
 
 # LEGALIZATION
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 check_macros

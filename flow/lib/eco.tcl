@@ -105,7 +105,7 @@ foreach instance [[ord::get_db_block] getInsts] {
     lappend locked $instance
   }
 }
-detailed_placement
+legalize
 foreach instance $locked {
   $instance setPlacementStatus PLACED
 }

@@ -26,7 +26,7 @@ repair_timing -hold -hold_margin 1 -max_buffer_percent 30
 set_dont_use $dont_use_cells
 
 # LEGALIZATION
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 check_supplies

@@ -42,8 +42,7 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_setup -setup_margin 50 -repair_tns 100
 
 # LEGALIZATION
-set_placement_padding -global -left 0 -right 0
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 check_macros

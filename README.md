@@ -29,20 +29,29 @@ the compare (81062a1), and the flow a designed clock tree with a 65 ps
 clock-path slew limit, SLVT for setup repair, port buffers, repair on
 global-route parasitics, the queue grid, the router's reserve split by
 layer, ECO repair with only the changed nets routed, two ECO rounds at the
-top, views with derated checks, and a GDS streamed from the database. Run
-21d, the committed flow, reaches global route without overflow, but its
-detailed route does not converge (31,719 violations after eight passes), so
-no routed checker reflects the changes yet. Run 20 took the top's flow to
-GDS on run 16's routed checker, and signoff's slack, electrical, clocks and
-sdc checks pass on it. The checker's figures of the current flow are run
-21d's at global route (flow of 47de4a4, with a comment in the floorplan
-script differing), and the top's are run 20's; `runs/README.rst` names the
-run behind each figure, and runs/signoff.csv holds the figures that
+top, views with derated checks, and a GDS streamed from the database. Up
+to run 22 global placement raised its target density for every bin,
+because the density limits left too little free area, and the engine band
+filled to 77% of its padded rows; the detailed routes of those runs did not
+converge (run 21d: 31,719 violations after eight passes). The flow now
+keeps the target at 0.6 with limits the free rows can hold, pads every
+cell of the checker in legalization, lays the core's M5 straps every
+5.4 um, and repairs twice at global route, the second time on the router's
+own estimate. Run 24b, with the same limits, padding and core grid (but
+neither the banks' own M5 straps nor the router's estimate in the second
+round), routed to 3,984 violations after ten passes and was still falling
+(first pass: run 21d 87,303, run 24b 57,264).
+No routed checker reflects these changes yet. Run 20 took the top's flow
+to GDS on run 16's routed checker, and signoff's slack, electrical, clocks
+and sdc checks pass on it. The checker's figures of the current flow are
+runs 24 and 25's at global route (runs/checker-run-24.rst), and the top's
+are run 20's; `runs/README.rst` names the run behind each figure, and
+runs/signoff.csv holds the figures that
 `signoff run --record` wrote for run 16.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 900 MHz at SS, 5% OCV, 3% setup uncertainty | checker at global route after its repair: -154.6 ps (run 17), -144.6 ps (run 19b, 286 endpoints), -89.2 ps (run 21d, 108 endpoints; -10.4 ps before the repair), against -418.2 ps before repair in run 16; checker routed -454.9 ps (run 16); top +17.1 ps in signoff's slack (run 20); flat -445.0 ps (run 16) | runs 16, 17, 19b, 20, 21 |
+| clock | 900 MHz at SS, 5% OCV, 3% setup uncertainty | checker at global route after its repair: -154.6 ps (run 17), -144.6 ps (run 19b, 286 endpoints), -89.2 ps (run 21d, 108 endpoints; -10.4 ps before the repair), -87.0 ps (run 24b, spread placement, -190.8 ps before the repair), against -418.2 ps before repair in run 16; checker routed -454.9 ps (run 16); top +17.1 ps in signoff's slack (run 20); flat -445.0 ps (run 16) | runs 16, 17, 19b, 20, 21, 24 |
 | hold | 8 ps at FF (14 ps inside the checker) | checker -80.3 ps routed (run 16); top +4.7 ps at FF in signoff's slack, every mode (run 20); flat -69.7 ps, -31.0 ps at the boundary (run 16); flat on run 20's top with run 16's checker: -67.6 ps inside the checker, +1.8 ps at the boundary at FF | runs 16, 20 |
 | clock tree | signoff's clocks check, clock-pin slew at most 60 ps at TT | checker, run 16: slew 276.3 ps at TT on 843 pins, port skew 82.2 ps (55.6); the designed tree on run 16's placement, before repair: 10 pins over 60 ps at TT (234 before); macros 37 to 47 ps ahead of the registers at FF (run 17); top passes signoff's clocks check, slew 44.1 ps at TT (run 20) | runs 16, 17, 20 |
 | fault latency | at most 9 cycles | 8 (bench_fault_latency_cycles) | bench, RTL of 81062a1 |
@@ -52,9 +61,9 @@ run behind each figure, and runs/signoff.csv holds the figures that
 | SLVT share | at most 25% | checker at global route 2.37% (run 17), 2.08% (run 19a); 0% at final in run 16, before SLVT was allowed | runs 16, 17, 19a |
 | die | 1.6:1, at most 43,687 um2 | 264.384 x 165.24 um | run 2 |
 | routing layers | signals on M1 to M7 | M2 to M7, checked by the floorplan script | run 2 |
-| global route overflow | none | checker 1,933 (run 16), 1,486 (run 17), 3,638 (run 18), 1,063 (run 19a), 1,225 (run 19b), 0 (run 21d, the committed flow); top 0 | runs 16 to 21 |
-| detailed route | no violation | checker 25,779 after three passes (bounded, run 16); 31,719 after eight passes of run 21d, not converging; top 0 | runs 16, 21 |
-| static IR drop | 3% at 1.25x workload power (0.6% checker, 1.8% top in the limits) | checker 1.87% VDD_CHK, 1.72% VSS in signoff's ir (run 16); 0.51% and 0.46% with the queue grid now in the flow, on run 16's database with only the grid rebuilt (runs/checker-ir-grid.rst); top passes signoff's ir | run 16 |
+| global route overflow | none | checker 1,933 (run 16), 1,486 (run 17), 3,638 (run 18), 1,063 (run 19a), 1,225 (run 19b), 0 (run 21d), 73 (run 24b, spread placement); top 0 | runs 16 to 24 |
+| detailed route | no violation | checker 25,779 after three passes (bounded, run 16); 31,719 after eight passes of run 21d, not converging; 3,984 after ten passes of run 24b, still falling; top 0 | runs 16, 21, 24 |
+| static IR drop | 3% at 1.25x workload power (0.6% checker, 1.8% top in the limits) | checker 1.87% VDD_CHK, 1.72% VSS in signoff's ir (run 16); 0.51% and 0.46% with the queue grid now in the flow, on run 16's database with only the grid rebuilt (runs/checker-ir-grid.rst); with the core's M5 straps at 5.4 um and the banks' at 2.7 um, 0.35% and 0.45% in `make ir-checker`'s estimate on run 24b's placement (0.30% and 0.30% with the old grid on run 24a's), signoff's ir not run; top passes signoff's ir | runs 16, 24 |
 | unclamped checker outputs | none | 100 outputs, 100 clamps, on the final top (`make check-clamps`) | run 16 |
 | scan shift | every chain shifts | chains 0 to 5 of 1,928 to 1,929 flops, 6 of 930 and 7 of 156 pass on the final netlists (`make check-scan`, 12,659 scan flops) | run 16 |
 | four-state power cycle | clean on the final netlist | passes on the final netlists (11,177 cycles, a park and a loss of VDD_CHK, 15 faults matched, no unknown at any top output or always-on state element) | run 16 |
@@ -137,22 +146,26 @@ Closed:
   both levels and these checks.
 
 Open (each in signoff/pending or the runs table):
-- The checker's detailed route. With the router's reserve split by layer
-  and the task state's band widened, global route has no overflow (run
-  21d, the committed flow), but its detailed route falls by only about
-  3,000 violations a pass (31,719 after eight), on M2 to M5. The cells
-  fill 44% of the rows overall but 60 to 94% of the engine band, because
-  the density limits on the bank channels and the queue band push every
-  other cell there. Looser limits beside it did not spread it and cost
-  timing (run 22), so a limit on the engine band itself is the next
-  placement change (runs/checker-run-21.rst).
+- The checker's detailed route. Up to run 22 global placement raised its
+  target density for every bin (GPL-0302) and filled the engine band to
+  77% of its padded rows. With limits that keep the target at 0.6, padding
+  in legalization and the core's M5 straps at 5.4 um, run 24b's route fell
+  from 57,264 violations after the first pass to 3,984 after ten (run 21d:
+  87,303 and 31,719 after eight), more slowly each pass; the rest of its
+  route was not run. Hot spots remain where the clock gates' subtrees put
+  their BUFx16f root and branch buffers (up to 33 um2 of clock buffers in
+  one 10 um bin, 80% cell density at global route); a tree on BUFx8 halved
+  those piles but left 265 clock pins over the 65 ps limit, against 30
+  (runs/checker-run-24.rst). No routed checker of the current flow exists.
   Run 16's bounded route (25,779 violations) is the last routed checker,
   so its drc, lvs and routing checks fail.
-- The checker's timing: -89.2 ps at global route after the stage's repair
-  (run 21d; -10.4 ps before it, the repaired nets then routed longer than
-  their placement estimate), -454.9 ps routed in run 16. The ECO stage now
-  repairs the checker with its changed nets routed alone, not yet run on a
-  routed checker.
+- The checker's timing at global route: -87.0 ps after two repair rounds
+  on placement estimates (run 24b, -190.8 ps before them; the spread costs
+  wire). A further round on the router's own estimate reached +19.2 ps on
+  run 24b's database in a scratch session; the flow now adds it as a third
+  round (run 25). -454.9 ps routed in run 16. The ECO stage repairs the
+  checker with its changed nets routed alone, not yet run on a routed
+  checker.
 - The checker's clock tree is not yet judged routed; run 16's fails the
   clocks check and the clock-pin slew script.
 - The checker's static IR drop: 1.87% / 1.72% in run 16's signoff. The
