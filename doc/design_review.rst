@@ -325,3 +325,30 @@ recorded in the runs table.
      - run 16's checker streamed again: 13 stubs present, signoff's
        gds/wires item passes in drc and lvs; tests/cases/gds_wire_end_trimmed.py
        fails as it must
+   * - 34
+     - Global placement raised its target density for every bin in every
+       checker run up to 22 (GPL-0302, 0.67 to 0.77), because the density
+       limits on the bank channels and the queue band left the free rows
+       too small for the padded cells at 0.6. The engine band then filled
+       to 77% of its padded rows (60 to 94% of the rows in cells at global
+       route), and the detailed route stalled above 30,000 violations.
+     - serious
+     - Limits that the free rows can hold at the 0.6 target (channels 60%,
+       queue band 80%), one site of padding in every legalization, and the
+       core's M5 straps every 5.4 um instead of 2.7 um.
+     - run 24b (runs/checker-run-24.rst): densest placed bin 59% (73% in
+       run 21d); detailed route 57,264 violations after the first pass
+       (87,303) and 3,227 after the eleventh (31,719 after the eighth in
+       run 21d); a routed checker of the flow is planned
+   * - 35
+     - The tree stage builds a tree under each of the 370 clock gates with
+       the root buffer, BUFx16f, for its root and branches (1,236 in run
+       24b). Beside gates that sit together above the queue pairs they fill
+       up to 33 um2 of a 100 um2 bin, and run 24b's last 3,227 route
+       violations lie in those bins, 2,747 above the third pair.
+     - serious
+     - Open. A tree on BUFx8 halves the piles but leaves 265 clock pins
+       over the 65 ps limit (30 with BUFx16f); smaller roots for the gated
+       subtrees alone, or spreading the gates, is the next step.
+     - tree stage on run 25's placement in a scratch copy, run 24b's
+       route report after pass 10

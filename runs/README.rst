@@ -265,12 +265,12 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      - densest placed bin 63%
    * - 24b as 24a, core M5 straps every 5.4 um (`checker-run-24.rst`)
      - as 24a
-     - checker global route, ten detailed-route passes
+     - checker global route, eleven detailed-route passes
      - -190.8 global route before its repair, -134.8 after the first round, -87.0 after the second (81 endpoints)
      - -3.5 global route
      - 3,078 buffers at the tree, 756 and 68 at global route
      - 73 (M6 35, M5 22, M4 10)
-     - 57,264 after pass 0, 28,092, 28,108, 11,269, 7,907, 6,366, 5,472, 4,849, 4,455, 3,984 after pass 9
+     - 57,264 after pass 0, 28,092, 28,108, 11,269, 7,907, 6,366, 5,472, 4,849, 4,455, 3,984, 3,227 after pass 10, all but 42 above queue pairs
      - densest placed bin 59%; drop estimate 0.44% / 0.45%
    * - 24c as 24b, channels 45%, queue band 60% (`checker-run-24.rst`)
      - as 24a

@@ -267,12 +267,35 @@ in both. Violations after each pass, and 24b's pass times:
      -
      - 3,984
      -
+   * - 10
+     -
+     -
+     - 3,227
+     - 24 (beside the CI run and run 25)
 
 The first pass of 24a against 24b measures the grid alone: metal spacing
 on M3 4,378 against 2,416, shorts on M2 5,208 against 4,775, every class
 lower with the M5 straps at 5.4 um. After its third pass 24b's
 violations lay on M2 (eolKeepOut 5,256, shorts 1,942) and M4 (eolKeepOut
 4,365, shorts 1,483), where run 21d had three times as many.
+
+24b was stopped in its twelfth pass. The report after pass 10 (the router's
+own, 3,227 violations) places them in three windows, in 10 um bins:
+
+==================================  ===========  ==========================
+window (x, y in um)                 violations   clock buffers in the bin
+==================================  ===========  ==========================
+150 to 170, 40 to 60                2,747        29 and 13 um2 (y 40 to 50)
+110 to 130, 30 to 60                208          33 um2 (x 120, y 40)
+190 to 210, 40 to 60                230          22 and 13 um2 (y 40 to 50)
+==================================  ===========  ==========================
+
+Every one lies above a queue pair, in the bins that the tree stage filled
+with the clock gates' BUFx16f (next section), and the first window is the
+one above the third queue pair where run 11's route also ended. The
+other 42 lie near them. The classes are end-of-line keep-out and shorts
+on M2 to M4 (465, 405 and 267 end-of-line keep-out, 279, 157 and 139
+shorts), with 47 involving VSS.
 
 Clock buffers
 -------------

@@ -39,8 +39,9 @@ cell of the checker in legalization, lays the core's M5 straps every
 5.4 um, and repairs twice at global route, the second time on the router's
 own estimate. Run 24b, with the same limits, padding and core grid (but
 neither the banks' own M5 straps nor the router's estimate in the second
-round), routed to 3,984 violations after ten passes and was still falling
-(first pass: run 21d 87,303, run 24b 57,264).
+round), routed to 3,227 violations after eleven passes (first pass: run
+21d 87,303, run 24b 57,264), all but 42 of them in three windows above
+queue pairs where the tree stage piles up clock buffers.
 No routed checker reflects these changes yet. Run 20 took the top's flow
 to GDS on run 16's routed checker, and signoff's slack, electrical, clocks
 and sdc checks pass on it. The checker's figures of the current flow are
@@ -62,7 +63,7 @@ runs/signoff.csv holds the figures that
 | die | 1.6:1, at most 43,687 um2 | 264.384 x 165.24 um | run 2 |
 | routing layers | signals on M1 to M7 | M2 to M7, checked by the floorplan script | run 2 |
 | global route overflow | none | checker 1,933 (run 16), 1,486 (run 17), 3,638 (run 18), 1,063 (run 19a), 1,225 (run 19b), 0 (run 21d), 73 (run 24b, spread placement); top 0 | runs 16 to 24 |
-| detailed route | no violation | checker 25,779 after three passes (bounded, run 16); 31,719 after eight passes of run 21d, not converging; 3,984 after ten passes of run 24b, still falling; top 0 | runs 16, 21, 24 |
+| detailed route | no violation | checker 25,779 after three passes (bounded, run 16); 31,719 after eight passes of run 21d, not converging; 3,227 after eleven passes of run 24b, in three windows above queue pairs; top 0 | runs 16, 21, 24 |
 | static IR drop | 3% at 1.25x workload power (0.6% checker, 1.8% top in the limits) | checker 1.87% VDD_CHK, 1.72% VSS in signoff's ir (run 16); 0.51% and 0.46% with the queue grid now in the flow, on run 16's database with only the grid rebuilt (runs/checker-ir-grid.rst); with the core's M5 straps at 5.4 um and the banks' at 2.7 um, 0.35% and 0.45% in `make ir-checker`'s estimate on run 24b's placement (0.30% and 0.30% with the old grid on run 24a's), signoff's ir not run; top passes signoff's ir | runs 16, 24 |
 | unclamped checker outputs | none | 100 outputs, 100 clamps, on the final top (`make check-clamps`) | run 16 |
 | scan shift | every chain shifts | chains 0 to 5 of 1,928 to 1,929 flops, 6 of 930 and 7 of 156 pass on the final netlists (`make check-scan`, 12,659 scan flops) | run 16 |
@@ -150,13 +151,14 @@ Open (each in signoff/pending or the runs table):
   target density for every bin (GPL-0302) and filled the engine band to
   77% of its padded rows. With limits that keep the target at 0.6, padding
   in legalization and the core's M5 straps at 5.4 um, run 24b's route fell
-  from 57,264 violations after the first pass to 3,984 after ten (run 21d:
-  87,303 and 31,719 after eight), more slowly each pass; the rest of its
-  route was not run. Hot spots remain where the clock gates' subtrees put
-  their BUFx16f root and branch buffers (up to 33 um2 of clock buffers in
-  one 10 um bin, 80% cell density at global route); a tree on BUFx8 halved
-  those piles but left 265 clock pins over the 65 ps limit, against 30
-  (runs/checker-run-24.rst). No routed checker of the current flow exists.
+  from 57,264 violations after the first pass to 3,227 after eleven (run
+  21d: 87,303 and 31,719 after eight); it was stopped in its twelfth. All
+  but 42 of them lie in three windows above queue pairs (2,747 above the
+  third pair, where run 11's route also ended), the bins where the clock
+  gates' subtrees put their BUFx16f root and branch buffers (up to 33 um2
+  of clock buffers in one 10 um bin, 80% cell density at global route).
+  A tree on BUFx8 halved those piles but left 265 clock pins over the
+  65 ps limit, against 30 (runs/checker-run-24.rst). No routed checker of the current flow exists.
   Run 16's bounded route (25,779 violations) is the last routed checker,
   so its drc, lvs and routing checks fail.
 - The checker's timing at global route: -87.0 ps after two repair rounds
