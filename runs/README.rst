@@ -281,6 +281,15 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      - 36
      -
      - target raised to 0.65 (GPL-0302)
+   * - 25 the committed flow (`checker-run-24.rst`)
+     - flow of 1dcb9f9 with the global-route stage of run 24 (as now committed)
+     - checker global route, stopped in a third repair round that is not in the flow
+     - -201.1 global route before its repair, -153.3 after the first round, -68.0 after the second (92 endpoints)
+     - -2.3 global route
+     - 2,709 buffers at the tree, 269 in the hold stage, 507 and 124 at global route
+     - 60 (M6 22, M5 20, M4 12, M2 6)
+     - not run
+     - densest placed bin 57%
 
 Run 4's repair_timing table::
 

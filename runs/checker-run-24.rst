@@ -163,13 +163,17 @@ global route), instead of placement estimates:
      - -10.0 ps
 
 The router's own estimate keeps what repair gains through the reroute, and
-with about a hundred endpoints left it costs two or three minutes. Run 25
-(below) first tried it as the second of two rounds, straight after the
-first round (-153.3 ps, 259 endpoints): design repair on the router's
-estimate had not finished after 25 minutes, and setup repair alone after
-another 25, so both were stopped. The stage now repairs in three rounds:
-two on placement estimates as in run 24, then setup and hold repair on the
-router's estimate.
+with about a hundred endpoints left it costs two or three minutes in a
+session of its own. Within the stage's session it did not finish (run 25,
+below): as the second round, straight after the first (-153.3 ps, 259
+endpoints), design repair on the router's estimate had not finished after
+25 minutes, and setup and hold repair alone not after another 25; as a
+third round after two on placement estimates (-68.0 ps, 200 endpoints
+within the margin) not after 14 minutes. All three were stopped, and the
+stage keeps run 24's two rounds on placement estimates. Why the same
+repair stalls inside the stage's session was not found; a round in a
+session of its own, reading the stage's database, is the next thing to
+try.
 
 Grid over the banks
 -------------------
@@ -337,4 +341,42 @@ run 25's placement, tree stage only):
 The smaller tree halves the piles but breaks the clock-path slew limit at
 the leaves, so the flow keeps BUFx16f. A smaller root buffer for the
 gated subtrees only, or stronger leaves, is the next step.
+
+Run 25: the committed flow
+--------------------------
+
+Run 25 is the flow as committed with this record (24b's limits, padding
+and core grid, and M5 straps every 2.7 um over the banks and the context
+store), from run 21d's synthesis at seven threads. Its global-route stage
+was tried three times with a round on the router's estimate (above), and
+the stage's first route and its two rounds on placement estimates, the
+committed stage, ran in the last try before it was stopped in the third
+round; so no 5_grt.odb of run 25 exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 25
+   * - densest 10 um bin, placed
+     - 57%
+   * - setup after placement (with its 50 ps margin)
+     - met
+   * - stage times, floorplan to hold stage
+     - 104, 878, 907 and 333 s
+   * - hold buffers: tree stage, hold stage (shift, capture, func)
+     - 2,709; 50, 219 and none
+   * - overflow, first global route
+     - 60 (M6 22, M5 20, M4 12, M2 6)
+   * - setup before the stage's repair
+     - -201.1 ps (260 endpoints)
+   * - after the first round
+     - -153.3 ps (129)
+   * - after the second round
+     - -68.0 ps (92)
+   * - hold buffers at global route
+     - 507 and 124
+
+Not run on runs 23 to 25: a detailed route to the end, the ECO stage,
+final, GDS, views and every sign-off check.
 

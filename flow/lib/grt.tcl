@@ -24,32 +24,26 @@ report_stage_timing 5_grt_before global_routing
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 # Most endpoints that fail after routing had under 75 ps at placement, so
-# setup is repaired once more on the routed estimate, in three rounds.
-# The first two estimate the nets they change from placement, because with
-# the router as their source repair reroutes after every change, which had
-# not finished one pass over 73,000 nets in 20 minutes, nor a round from
-# run 25's first-round database (-153.3 ps, 259 endpoints) in 25 minutes.
-# The router then updates only the changed nets. Those nets lose the
-# priority that the router gave critical nets: in run 21d one round reached
-# +20.1 ps on its estimate and -89.2 ps once its changed nets were routed
-# (a BUFx3 placed for a 55 um net was routed over 189 um); in run 24b two
-# rounds left -87.0 ps (81 endpoints). The third round estimates its
-# changes from the router itself and repairs setup and hold only: from run
-# 24b's database its setup repair took 112 s at one thread and left
-# +19.2 ps.
+# setup is repaired once more on the routed estimate, in two rounds. Each
+# estimates the nets it changes from placement: with the router as their
+# source repair reroutes after every change, which had not finished one
+# pass over 73,000 nets in 20 minutes and, as a later round in the
+# stage's own session, did not finish in 14 to 25 minutes (run 25, three
+# tries). The router then updates only the changed nets. Those nets lose
+# the priority that the router gave critical nets: in run 21d one round
+# reached +20.1 ps on its estimate and -89.2 ps once its changed nets
+# were routed (a BUFx3 placed for a 55 um net was routed over 189 um). The
+# second round repairs on the routes of the first round's changes:
+# -153.3 -> -68.0 ps in run 25.
+# In a session of its own, a round on the router's estimate took run 24b's
+# database from -87.0 to +19.2 ps in 112 s at one thread; it is not in the
+# flow yet.
 set_dont_use $dont_use_cells
-foreach {round source} {1 placement 2 placement 3 global_routing} {
+foreach round {1 2} {
   estimate_parasitics -global_routing
-  if {$source eq "placement"} {
-    est::set_parasitics_src placement
-    global_route -start_incremental
-  } else {
-    global_route -start_incremental
-    est::set_parasitics_src global_routing
-  }
-  if {$source eq "placement"} {
-    repair_design -slew_margin 20 -cap_margin 20
-  }
+  est::set_parasitics_src placement
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
   repair_setup -setup_margin 20 -repair_tns 100
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
   repair_timing -hold -hold_margin 1 -max_buffer_percent 10
@@ -57,8 +51,8 @@ foreach {round source} {1 placement 2 placement 3 global_routing} {
   legalize
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $build_dir/reports/5_grt_congestion_final.rpt -allow_congestion
-  if {$round < 3} {
-    report_stage_timing 5_grt_round$round global_routing
+  if {$round == 1} {
+    report_stage_timing 5_grt_round1 global_routing
   }
 }
 

@@ -36,10 +36,8 @@ filled to 77% of its padded rows; the detailed routes of those runs did not
 converge (run 21d: 31,719 violations after eight passes). The flow now
 keeps the target at 0.6 with limits the free rows can hold, pads every
 cell of the checker in legalization, lays the core's M5 straps every
-5.4 um, and repairs twice at global route, the second time on the router's
-own estimate. Run 24b, with the same limits, padding and core grid (but
-neither the banks' own M5 straps nor the router's estimate in the second
-round), routed to 3,227 violations after eleven passes (first pass: run
+5.4 um, and repairs twice at global route. Run 24b, with the same
+limits, padding and core grid (but not the banks' own M5 straps), routed to 3,227 violations after eleven passes (first pass: run
 21d 87,303, run 24b 57,264), all but 42 of them in three windows above
 queue pairs where the tree stage piles up clock buffers.
 No routed checker reflects these changes yet. Run 20 took the top's flow
@@ -163,9 +161,11 @@ Open (each in signoff/pending or the runs table):
   so its drc, lvs and routing checks fail.
 - The checker's timing at global route: -87.0 ps after two repair rounds
   on placement estimates (run 24b, -190.8 ps before them; the spread costs
-  wire). A further round on the router's own estimate reached +19.2 ps on
-  run 24b's database in a scratch session; the flow now adds it as a third
-  round (run 25). -454.9 ps routed in run 16. The ECO stage repairs the
+  wire), -68.0 ps in run 25, the committed flow. A further round on the
+  router's own estimate reached +19.2 ps on run 24b's database in a
+  session of its own, but did not finish within 14 to 25 minutes as a
+  later round of the stage's session (run 25, three tries), so it is not in
+  the flow. -454.9 ps routed in run 16. The ECO stage repairs the
   checker with its changed nets routed alone, not yet run on a routed
   checker.
 - The checker's clock tree is not yet judged routed; run 16's fails the
