@@ -313,34 +313,49 @@ each of the 370 gated nets (mostly 20 to 32 registers) and takes the root
 buffer, BUFx16f, for its root and branches (1,236 BUFx16f in all), near
 the gate, which sits at the centre of its registers.
 
-A tree stage with BUFx8 for the root and the branches (scratch copy of
-run 25's placement, tree stage only):
+Tree stages with smaller buffers (scratch copies of run 25's placement,
+tree stage only; the builder's -root_buf and -tree_buf):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - BUFx16f (run 25)
-     - BUFx8
+     - BUFx8 root and tree
+     - BUFx8 root, BUFx16f tree
    * - clock buffers in the densest bin
      - 33 um2
+     - 18 um2
      - 18 um2
    * - densest bins of the engine band
      - 82, 81, 83%
      - 73, 73, 76%
+     - 73, 73, 76%
    * - hold buffers at the tree stage
      - 2,709
      - 2,139
+     - 2,271
    * - mean register arrival at FF
      - 214.5 ps
      - 230.3 ps
+     - 225.9 ps
+   * - setup skew (report_clock_skew, SS)
+     - 218.7 ps
+     - 245.0 ps
+     - 222.9 ps
    * - clock pins over the 65 ps limit at SS (placement estimate)
      - 30 (worst 86.3 ps)
      - 265 (worst 98.8 ps, at leaf buffers' inputs)
+     - 254 (worst 91.9 ps, at leaf buffers' inputs)
 
-The smaller tree halves the piles but breaks the clock-path slew limit at
-the leaves, so the flow keeps BUFx16f. A smaller root buffer for the
-gated subtrees only, or stronger leaves, is the next step.
+With -tree_buf BUFx16f the builder still took BUFx8 for 1,252 of the
+1,288 tree buffers: the root buffer sets the branches of every gated
+subtree and of the main tree alike. The clock-pin counts come from a
+scratch session that read every clock pin's slew (func, SS, placement
+estimate); the project's clock-slew check was not run on these trees.
+The smaller trees halve the piles but break the clock-path slew limit at
+the main tree's leaves, so the flow keeps BUFx16f. Smaller roots for the
+gated subtrees alone, or stronger leaves, is the next step.
 
 Run 25: the committed flow
 --------------------------
