@@ -37,15 +37,17 @@ converge (run 21d: 31,719 violations after eight passes). The flow now
 keeps the target at 0.6 with limits the free rows can hold, pads every
 cell of the checker in legalization, lays the core's M5 straps every
 5.4 um, and repairs twice at global route. Run 24b, with the same
-limits, padding and core grid (but not the banks' own M5 straps), routed to 3,227 violations after eleven passes (first pass: run
-21d 87,303, run 24b 57,264), all but 42 of them in three windows above
-queue pairs where the tree stage piles up clock buffers.
-No routed checker reflects these changes yet. Run 20 took the top's flow
-to GDS on run 16's routed checker, and signoff's slack, electrical, clocks
-and sdc checks pass on it. The checker's figures of the current flow are
-runs 24 and 25's at global route (runs/checker-run-24.rst), and the top's
-are run 20's; `runs/README.rst` names the run behind each figure, and
-runs/signoff.csv holds the figures that
+limits, padding and core grid (but not the banks' own M5 straps), routed
+to 3,227 violations after eleven passes (first pass: run 21d 87,303, run
+24b 57,264), all but 42 of them in three windows above queue pairs where
+the tree stage piles up clock buffers. No routed checker reflects these
+changes yet. Run 20 took the top's flow to GDS on run 16's routed checker,
+and signoff's slack, electrical, clocks and sdc checks pass on it. The
+checker's figures of the current flow are run 25's at global route (the
+flow of 5bf43ec, stopped before the stage wrote its database) and run
+24b's route (runs/checker-run-24.rst), and the top's are run 20's;
+`runs/README.rst` names the run behind each figure, and runs/signoff.csv
+holds the figures that
 `signoff run --record` wrote for run 16.
 
 | target | requirement | measured | run |
@@ -188,9 +190,10 @@ Open (each in signoff/pending or the runs table):
   its worst clock pin went from 72.7 to 57.2 ps at SS), not yet routed.
 - Records of a task still queued on its old core after a migration are not
   ordered (specification, section Open limitations).
-- CI took 29.5 minutes at f39f0d2 (clean clone, empty HOME, 7 passed, run
-  at low priority beside a 14-thread route) and 26 minutes at 5095984,
-  above its 20-minute aim; the checker's placement is most of it.
+- CI took 26 minutes at 1dcb9f9 (clean clone, empty HOME, 7 passed, run
+  at low priority beside two runs of seven threads; the checker's
+  placement 1,150 s of it), 29.5 minutes at f39f0d2 and 26 minutes at
+  5095984, above its 20-minute aim.
 
 ## Tools
 
