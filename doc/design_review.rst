@@ -347,8 +347,10 @@ recorded in the runs table.
        up to 33 um2 of a 100 um2 bin, and run 24b's last 3,227 route
        violations lie in those bins, 2,747 above the third pair.
      - serious
-     - Open. A tree on BUFx8 halves the piles but leaves 265 clock pins
-       over the 65 ps limit (30 with BUFx16f); smaller roots for the gated
-       subtrees alone, or spreading the gates, is the next step.
-     - tree stage on run 25's placement in a scratch copy, run 24b's
-       route report after pass 10
+     - Every cell of a gated subtree moves onto one of its registers, away
+       from clock cells already there, and the subtree buffers are sized
+       from BUFx4 up to a 50 ps slew at SS. A tree on BUFx8 throughout had
+       left 265 clock pins over the 65 ps limit and was dropped.
+     - runs 26 and 27 (runs/checker-run-26.rst): fullest bin's clock cells
+       45 -> 10 um2, fullest bin 83% -> 65%, tree-stage hold buffers
+       2,709 -> 2,807; the route of run 27 is pending

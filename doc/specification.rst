@@ -574,6 +574,21 @@ registers by the builder's delay buffers (about 35). Gates whose 32 to 130
 registers are spread over up to 210 um get no leaf buffers from the builder,
 so every unbuffered wire over 60 um is split after the build.
 
+The builder builds each gated subtree as a small H-tree of its root buffer
+(a gate of 12 registers: a BUFx16f driving two BUFx16f of six registers
+each) and places each buffer at the centre of what it drives. A register
+file gated by words lays each word's bits across its datapath, so all its
+words share one centre, and on run 25's tree a 10 um bin above a queue pair
+held 45 um2 of clock cells. After the build every cell of a gated subtree
+(the deepest first, the gate last) moves onto the place of one of the
+registers it clocks: the one nearest the centre of what it drives, with
+4 um of distance counted against each um2 of clock cells already moved into
+a 5 um bin. Each subtree buffer then takes BUFx4 and steps up (BUFx6f, 8,
+12, 16f; the gate ICGx1 to ICGx5) where a pin it drives reads over 50 ps at
+SS on placement estimates. On run 25's placement this takes the subtree
+buffers from 399.6 to 135.5 um2 and the fullest bin's clock cells from 45 to
+10 um2 (run 27, in the runs' record of runs 25 to 27).
+
 Macro clock offset
 ^^^^^^^^^^^^^^^^^^
 

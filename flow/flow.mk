@@ -117,8 +117,16 @@ $(BUILD)/$(1)/5_grt.odb: $(BUILD)/$(1)/stamps/grt.sha
 	$$(call run,$(1),5_grt,$(OPENROAD_RUN) flow/lib/grt.tcl)
 	@sed -n '/Final congestion report/,/^Total /p' $(BUILD)/$(1)/logs/5_grt.log > $(BUILD)/$(1)/reports/5_grt_overflow.txt
 
-$(BUILD)/$(1)/stamps/route.sha: $(BUILD)/$(1)/5_grt.odb FORCE
-	$$(call stamp,$(1),route,$(BUILD)/$(1)/5_grt.odb $(FLOW_COMMON) flow/lib/route.tcl flow/$(1)/setup.tcl)
+$(BUILD)/$(1)/stamps/repair.sha: $(BUILD)/$(1)/5_grt.odb FORCE
+	$$(call stamp,$(1),repair,$(BUILD)/$(1)/5_grt.odb $(FLOW_COMMON) flow/lib/repair.tcl flow/$(1)/setup.tcl \
+	  constraints/$(1)/func.sdc)
+
+$(BUILD)/$(1)/5_repair.odb: $(BUILD)/$(1)/stamps/repair.sha
+	$$(call run,$(1),5_repair,$(OPENROAD_RUN) flow/lib/repair.tcl)
+	@sed -n '/Final congestion report/,/^Total /p' $(BUILD)/$(1)/logs/5_repair.log > $(BUILD)/$(1)/reports/5_repair_overflow.txt
+
+$(BUILD)/$(1)/stamps/route.sha: $(BUILD)/$(1)/5_repair.odb FORCE
+	$$(call stamp,$(1),route,$(BUILD)/$(1)/5_repair.odb $(FLOW_COMMON) flow/lib/route.tcl flow/$(1)/setup.tcl)
 
 $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/stamps/route.sha
 	$$(call run,$(1),6_route,$(OPENROAD_RUN) flow/lib/route.tcl)
@@ -143,12 +151,13 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/stamps/gds.sha
 	  $(BUILD)/$(1)/6_final.gds $(4) --shapes $(BUILD)/$(1)/6_final.shapes --lef $(TECH_LEF) $(STD_LEFS) $(5) \
 	  --gds $(STD_GDS) $(3) --allow-empty 'fake.*')
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) repair-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
 place-$(1): $(BUILD)/$(1)/3_place.odb
 cts-$(1): $(BUILD)/$(1)/4_cts.odb
 grt-$(1): $(BUILD)/$(1)/5_grt.odb
+repair-$(1): $(BUILD)/$(1)/5_repair.odb
 route-$(1): $(BUILD)/$(1)/6_route.odb
 eco-$(1): $(BUILD)/$(1)/6_eco.odb
 final-$(1): $(BUILD)/$(1)/6_final.odb

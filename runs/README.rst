@@ -281,15 +281,33 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      - 36
      -
      - target raised to 0.65 (GPL-0302)
-   * - 25 the committed flow (`checker-run-24.rst`)
-     - flow of 1dcb9f9 with the global-route stage of run 24 (as now committed)
-     - checker global route, stopped in a third repair round that is not in the flow
-     - -201.1 global route before its repair, -153.3 after the first round, -68.0 after the second (92 endpoints)
-     - -2.3 global route
-     - 2,709 buffers at the tree, 269 in the hold stage, 507 and 124 at global route
+   * - 25 the committed flow (`checker-run-24.rst`, `checker-run-26.rst`)
+     - flow of 5bf43ec; repair stage of run 26 on its global-route database
+     - checker global route (1,216 s), repair stage
+     - -201.1 global route before its repair, -153.3 after the first round, -68.0 after the second (92 endpoints); -17.1 after the repair stage (1 endpoint)
+     - -2.3 global route; -0.02 after the repair stage
+     - 2,709 buffers at the tree, 269 in the hold stage, 507 and 124 at global route; -4.3 ps after the repair stage
      - 60 (M6 22, M5 20, M4 12, M2 6)
      - not run
-     - densest placed bin 57%
+     - densest placed bin 57%, 83% at the tree stage
+   * - 26 gated subtrees sized (`checker-run-26.rst`)
+     - run 25's placement, tree stage with subtree sizing
+     - checker repair stage
+     - -163.3 global route before its repair, -73.5 after the second round (57 endpoints); 0.0 after the repair stage
+     - 0.0 after the repair stage
+     - 2,523 buffers at the tree, 434 in the hold stage, 193 and 253 at global route; +1.1 ps after the repair stage
+     - 55
+     - not run
+     - subtree buffers 137.2 um2 (399.6 in run 25); fullest bin 73% at the tree stage
+   * - 27 gated subtrees spread and sized (`checker-run-26.rst`)
+     - run 25's placement, tree stage with the spread and the sizing
+     - checker tree stage (route under way)
+     -
+     -
+     - 2,807 buffers at the tree, 144 in the hold stage
+     -
+     -
+     - clock cells in the fullest bin 10 um2 (45 in run 25); fullest bin 65% at the tree stage
 
 Run 4's repair_timing table::
 

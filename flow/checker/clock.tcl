@@ -170,6 +170,212 @@ $clock_port_buffer setPlacementStatus PLACED
 # from the builder. Every unbuffered tree wire over 60 um is split.
 repair_clock_nets -max_wire_length 60
 
+# GATED SUBTREES
+# The builder builds the subtree under each clock gate as a small H-tree
+# of its root buffer: a gate of 12 registers gets a BUFx16f that drives
+# two more BUFx16f of six registers each, placed at the centre of the
+# registers they drive. A register file gated by words lays each word's
+# bits across the datapath, so the words' subtrees share one centre: in run
+# 26's tree stage one 10 um bin above the second queue pair held 61 clock
+# gates and 83 tree buffers, and run 24b's route ended with all but 42 of
+# its 3,227 violations in such bins. Each cell of a gated subtree (the gate
+# and its buffers, the deepest first) therefore moves to the place of one
+# of the registers it clocks, near the centre of what it drives but away
+# from the clock cells already moved there. Then each buffer takes the
+# smallest size, and sizes step up where a pin it drives reads over the
+# target slew at SS (placement estimates); the gate steps up the same way.
+set subtree_slew_ps 50.0
+set subtree_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set spread_bin_um 5.0
+set spread_cost_um 4.0                  ;# distance that 1 um2 of clock cells in a bin weighs
+
+proc driven_loads {instance output} {
+  set loads {}
+  set net [[$instance findITerm $output] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+
+proc is_tree_buffer {instance} {
+  return [string match BUFx* [[$instance getMaster] getName]]
+}
+
+# Buffers below a net, parents ahead of their children.
+proc subtree_buffers {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set instance [$iterm getInst]
+    if {![is_tree_buffer $instance]} continue
+    set output [[$instance findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    lappend buffers $instance {*}[subtree_buffers $output]
+  }
+  return $buffers
+}
+
+# Registers (and other sinks) below a cell of the subtree.
+proc subtree_sinks {instance output} {
+  set sinks {}
+  foreach load [driven_loads $instance $output] {
+    if {[is_tree_buffer $load]} {
+      lappend sinks {*}[subtree_sinks $load Y]
+    } else {
+      lappend sinks $load
+    }
+  }
+  return $sinks
+}
+
+proc instance_centre {instance} {
+  set box [$instance getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc spread_bin {x y} {
+  set size [um $::spread_bin_um]
+  return "[expr {$x / $size}],[expr {$y / $size}]"
+}
+
+proc spread_cell {instance output} {
+  set loads [driven_loads $instance $output]
+  set sinks [subtree_sinks $instance $output]
+  if {![llength $loads] || ![llength $sinks]} return
+  set cx 0.0
+  set cy 0.0
+  foreach load $loads {
+    lassign [instance_centre $load] x y
+    set cx [expr {$cx + $x}]
+    set cy [expr {$cy + $y}]
+  }
+  set cx [expr {$cx / [llength $loads]}]
+  set cy [expr {$cy / [llength $loads]}]
+  set master [$instance getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight]) / [um 1] / [um 1]}]
+  set best ""
+  set best_cost 0
+  foreach sink $sinks {
+    lassign [$sink getLocation] x y
+    set key [spread_bin $x $y]
+    set load [expr {[dict exists $::spread_load $key] ? [dict get $::spread_load $key] : 0.0}]
+    set cost [expr {(abs($x - $cx) + abs($y - $cy)) / double([um 1]) + $::spread_cost_um * $load}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best [list $x $y $key]
+      set best_cost $cost
+    }
+  }
+  lassign $best x y key
+  $instance setLocation $x $y
+  $instance setPlacementStatus PLACED
+  dict set ::spread_load $key [expr {([dict exists $::spread_load $key] ? [dict get $::spread_load $key] : 0.0) + $area}]
+}
+
+set subtree_gates {}
+set subtree_buffer_list {}
+set spread_load [dict create]
+foreach instance [$chip getInsts] {
+  if {![string match ICG* [[$instance getMaster] getName]]} continue
+  set net [[$instance findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  lappend subtree_gates $instance
+  set buffers [subtree_buffers $net]
+  lappend subtree_buffer_list {*}$buffers
+}
+# Deepest buffers first over the whole block, so that every gate's leaves
+# settle before any root or gate.
+proc buffer_depth {instance} {
+  set depth 0
+  while {1} {
+    set driver [[[$instance findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set instance [$driver getInst]
+    if {![is_tree_buffer $instance]} break
+    incr depth
+  }
+  return $depth
+}
+set by_depth {}
+foreach buffer $subtree_buffer_list {
+  lappend by_depth [list [buffer_depth $buffer] $buffer]
+}
+foreach item [lsort -integer -decreasing -index 0 $by_depth] {
+  spread_cell [lindex $item 1] Y
+}
+foreach gate $subtree_gates {
+  spread_cell $gate GCLK
+}
+set spread_worst 0.0
+dict for {key load} $spread_load {
+  set spread_worst [expr {max($spread_worst, $load)}]
+}
+puts [format "clock: %d gates and %d subtree buffers moved onto their registers, at most %.1f um2 in a %.0f um bin" \
+  [llength $subtree_gates] [llength $subtree_buffer_list] $spread_worst $spread_bin_um]
+
+proc load_slew {instance output} {
+  set worst 0.0
+  foreach iterm [[[$instance findITerm $output] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc step_up {instance sizes} {
+  set index [lsearch -exact $sizes [[$instance getMaster] getName]]
+  if {$index < 0 || $index == [llength $sizes] - 1} {
+    return 0
+  }
+  replace_cell [$instance getName] [lindex $sizes [expr {$index + 1}]]
+  return 1
+}
+
+set subtree_area_before 0
+foreach buffer $subtree_buffer_list {
+  set master [$buffer getMaster]
+  set subtree_area_before [expr {$subtree_area_before + [$master getWidth] * [$master getHeight]}]
+  replace_cell [$buffer getName] [lindex $subtree_sizes 0]
+}
+set_propagated_clock [all_clocks]
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set stepped 0
+  foreach buffer $subtree_buffer_list {
+    if {[load_slew $buffer Y] > $subtree_slew_ps} {
+      incr stepped [step_up $buffer $subtree_sizes]
+    }
+  }
+  foreach gate $subtree_gates {
+    if {[load_slew $gate GCLK] > $subtree_slew_ps} {
+      incr stepped [step_up $gate $gate_sizes]
+    }
+  }
+  puts "clock: subtree sizing round $round, $stepped cells one size up"
+  if {$stepped == 0} break
+}
+set subtree_area_after 0
+set subtree_counts [dict create]
+foreach buffer $subtree_buffer_list {
+  set master [$buffer getMaster]
+  set subtree_area_after [expr {$subtree_area_after + [$master getWidth] * [$master getHeight]}]
+  dict incr subtree_counts [$master getName]
+}
+puts [format "clock: %d buffers under %d gates, %.1f um2 -> %.1f um2: %s" [llength $subtree_buffer_list] \
+  [llength $subtree_gates] [expr {$subtree_area_before / double([um 1]) / [um 1]}] \
+  [expr {$subtree_area_after / double([um 1]) / [um 1]}] $subtree_counts]
+legalize
+
 # MACROS AHEAD OF THEIR REGISTERS
 # A macro input needs 50 ps of hold. The earliest register output comes
 # 29 ps after its clock at FF, so each macro clock pin gets its own BUFx8,

@@ -1,0 +1,146 @@
+Checker runs 25 to 27: gated subtrees spread and sized, repair on the router's estimate
+=====================================================================================
+
+Run 24b's detailed route ended its tenth pass with 3,227 violations, all
+but 42 of them in three windows above the second, third and fourth queue
+pairs, where the tree stage had piled up clock cells
+(`checker-run-24.rst`). Runs 26 and 27 look for the cause in the gated
+subtrees and change how they are built; run 25, the flow as committed at
+5bf43ec, is the reference. All three share run 25's synthesis (RTL of
+81062a1) and run 25's placement, copied into their build folders with
+their stamps; each ran from the tree stage on at seven or eight threads,
+two side by side.
+
+Cause: one subtree centre for every word of a register file
+------------------------------------------------------------
+
+The builder builds the subtree under each clock gate as a small H-tree of
+its root buffer, BUFx16f. In run 25's tree stage 333 of the 372 gates drive
+one BUFx16f, which drives two more BUFx16f of five to eight registers each
+(our tree-shape count on 4_cts.odb). The clock gates sit at the centre of
+their registers, which the tree stage sets before the build, and the
+builder places each subtree buffer at the centre of what it drives. A
+register file that is gated by words lays each word's bits across its
+datapath, so all its words share one centre: in one 10 um bin above the
+second queue pair (x 120-130, y 40-50 um) run 26's tree stage held 61 clock
+gates, 37 subtree roots and 31 subtree leaves, whose registers spread over
+x 108-139, y 43-60 um. Clock cells (gates and tree buffers) filled up to
+45 um2 of a 100 um2 bin in run 25 (our clock-cell map on 4_cts.odb), and
+the bins under them held 78 to 83% of their area in cells against 57% at
+placement.
+
+Fix
+---
+
+The tree stage (section Clock trees of the specification, Clock gates)
+now:
+
+* moves every cell of a gated subtree, the deepest first and the gate last,
+  onto the place of one of the registers that it clocks: the one nearest
+  the centre of what it drives, with 4 um of distance counted against each
+  um2 of clock cells already moved into a 5 um bin;
+* then gives every subtree buffer the smallest size (BUFx4), and steps a
+  buffer or gate up one size (BUFx4, 6f, 8, 12, 16f; ICGx1 to ICGx5) where a
+  pin that it drives reads over 50 ps at SS on placement estimates, until
+  none does (five or six rounds).
+
+Run 26 has the sizing alone, run 27 both.
+
+Figures (tree stage on run 25's placement)
+-------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - run 25
+     - run 26 (sizing)
+     - run 27 (spread, sizing)
+   * - subtree buffers, area
+     - 1,258, 399.6 um2
+     - 1,258, 137.2 um2
+     - 1,258, 135.5 um2
+   * - clock cells in the fullest 10 um bin
+     - 45 um2
+     - 26 um2
+     - 10 um2
+   * - cells in the fullest 10 um bin
+     - 83%
+     - 73%
+     - 65%
+   * - 10 um bins at 65% or more
+     - 12
+     - 4
+     - 2
+   * - hold buffers at the tree stage (endpoints before repair)
+     - 2,709 (1,849)
+     - 2,523 (1,644)
+     - 2,807 (1,659)
+   * - hold stage: scan_shift, scan_capture, func
+     - 50, 219, 0
+     - 50, 381, 3
+     - 51, 93, 0
+   * - tree stage, seconds
+     - 907
+     - 1,060
+     - 1,019
+
+The bin maps come from a 10 um cell-area count on each 4_cts.odb (scratch
+scripts, not in the repository). Sizing alone moves the subtree buffers'
+area but not their count; the spread takes the clock cells apart.
+
+Clock slew: on run 25's 4_cts.odb with the pass applied in a scratch
+session (SS, placement estimates, every clock pin of func), 14 pins read
+over 65 ps, against 30 on the same database without it. The worst, 87.4 ps,
+is the clock pin of a gate of trace-input registers (_80402_) that the tree
+stage had moved up to a net of the upper tree 58 to 80 um from its driver;
+the project's clock-slew script was not run on these trees.
+
+Repair on the router's estimate: a stage of its own
+----------------------------------------------------
+
+The global-route stage's two rounds repair on placement estimates of the
+nets they change. A new stage (5_repair) reads the stage's database in a
+session of its own and repairs setup and hold once more with the router as
+the source of every changed net's parasitics, then routes the changed nets
+(flow/lib/repair.tcl). Run at four threads on the global-route databases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - run 25
+     - run 26
+   * - overflow after the stage's first route
+     - 60 (M6 22, M5 20, M4 12, M2 6)
+     - 55
+   * - setup before the global-route stage's repair
+     - -201.1 ps (260 endpoints)
+     - -163.3 ps (214)
+   * - after its first round, second round
+     - -153.3 ps (129), -68.0 ps (92)
+     - -164.5 ps (139), -73.5 ps (57)
+   * - after the repair stage
+     - -17.1 ps (1 endpoint)
+     - 0.0 ps (no failing endpoint)
+   * - hold after the repair stage, both corners
+     - -4.3 ps
+     - +1.1 ps
+   * - repair stage
+     - about 4 minutes
+     - about 5 minutes; 87 buffers, 82 cells resized, 1 hold buffer
+
+Run 25's global-route stage, which had been stopped in a third round in an
+earlier trial, ran as committed (two rounds) in 1,216 s. The incremental
+routes print no congestion report, so the overflow after the repair stage
+is not known from these logs.
+
+Open
+----
+
+* Run 27 continues through global route, the repair stage and a detailed
+  route without a pass bound; its figures are added when they exist.
+* The gate clock pins on long upper-tree branches (above) are the worst
+  tree pins left.

@@ -213,7 +213,7 @@ project's sign-off: only SIGNOFF PASS from it is signed off.
 | `make gds-checker`, `make gds-dungloe` | a level through detailed route, ECO, fill and GDS |
 | `make check-structure`, `make check-power-cycle`, `make flat-timing` | the project's own checks on the final databases |
 | `make picture-final` | the layout pictures of both routed levels in runs/ |
-| `make place-checker`, `make grt-checker` | the partition through placement or global route |
+| `make place-checker`, `make grt-checker`, `make repair-checker` | the partition through placement, global route, or the repair on the router's estimate after it |
 | `make place-dungloe` | the top on the partition's abstract |
 | `make check-floorplan` | the floorplan and scan targets on the placed partition |
 | `signoff run signoff/dungloe.toml --only lock,design,bench` | the bench at the top |
