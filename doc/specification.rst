@@ -589,6 +589,16 @@ SS on placement estimates. On run 25's placement this takes the subtree
 buffers from 399.6 to 135.5 um2 and the fullest bin's clock cells from 45 to
 10 um2 (run 27, in the runs' record of runs 25 to 27).
 
+The trace inputs' minimum delay of zero counts from the mean register
+arrival, so the gates of the trace-input registers move up the tree, one
+buffer at a time, until their registers' mean arrival at FF is no later
+than the mean. A gate that lands more than 20 um from its new driver gets a
+BUFx12 of its own beside that driver, which then moves up in its place: on
+run 25's tree two such gates hung 58 and 80 um from their driver and read
+87 ps of slew at SS. With these buffers (12 of 17 gates in run 28) no gate
+clock pin is over 65 ps on placement estimates, and the tree stage needs
+2,612 hold buffers instead of 2,807 (run 27).
+
 Macro clock offset
 ^^^^^^^^^^^^^^^^^^
 

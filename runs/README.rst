@@ -308,6 +308,15 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      -
      -
      - clock cells in the fullest bin 10 um2 (45 in run 25); fullest bin 65% at the tree stage
+   * - 28 trace-input gates fed by their own buffer (`checker-run-26.rst`)
+     - as 27, with a BUFx12 for each gate moved up more than 20 um from its driver
+     - checker tree stage (route under way)
+     -
+     -
+     - 2,612 buffers at the tree
+     -
+     -
+     - clock pins over 65 ps at SS on placement estimates: 5 (9 in run 27)
 
 Run 4's repair_timing table::
 

@@ -137,10 +137,47 @@ earlier trial, ran as committed (two rounds) in 1,216 s. The incremental
 routes print no congestion report, so the overflow after the repair stage
 is not known from these logs.
 
+Run 28: gates of the trace-input registers fed by their own buffer
+-------------------------------------------------------------------
+
+The worst tree pins in run 25 were the clock pins of gates of trace-input
+registers that the tree stage had moved up onto a net of the upper tree,
+58 to 80 um from its driver. Run 28 is run 27 with one change: a gate that
+lands more than 20 um from its new driver gets a BUFx12 of its own beside
+that driver, which moves up in later rounds in the gate's place (12 of the
+17 gates; one group is left 5.2 ps late at FF after six rounds).
+
+On each 4_cts.odb (scratch session, SS, placement estimates, every clock
+pin of func after the stage's own repair):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - run 27
+     - run 28
+   * - clock pins over 65 ps
+     - 9 (worst 68.3 ps)
+     - 5 (worst 68.3 ps)
+   * - gate clock pins over 65 ps
+     - 4
+     - 0
+   * - hold buffers at the tree stage (endpoints before repair)
+     - 2,807 (1,659)
+     - 2,612 (1,524)
+   * - tree stage, seconds
+     - 1,019 (eight threads)
+     - 1,258 (four threads)
+
+The five pins left over are the leaf buffers on one net of the ungated
+tree (clknet_4_2__leaf_clk_regs, a BUFx16f driving 16 leaf buffers).
+
 Open
 ----
 
 * Run 27 continues through global route, the repair stage and a detailed
   route without a pass bound; its figures are added when they exist.
-* The gate clock pins on long upper-tree branches (above) are the worst
-  tree pins left.
+* Five leaf-buffer inputs on one ungated branch net read up to 68.3 ps at
+  SS on placement estimates (run 28).
+* Runs 27 and 28 both go on to a detailed route.

@@ -508,7 +508,15 @@ foreach bterm [$chip getBTerms] {
 }
 puts "clock: [dict size $port_groups] clock gates of trace input registers"
 
-for {set round 0} {$round < 4} {incr round} {
+# A gate that moves up hangs on a net of the upper tree, up to 80 um from
+# its driver, and that branch took the net's far pins to 87 ps of slew at
+# SS (run 25's tree stage, two gates at the south edge). A gate that lands
+# more than 20 um from its new driver is therefore fed by a BUFx12 of its
+# own beside that driver, and that buffer moves up in later rounds.
+set feed_distance_um 20.0
+set feed_buffers [dict create]
+set feed_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   set moved 0
   set worst 0.0
@@ -517,15 +525,44 @@ for {set round 0} {$round < 4} {incr round} {
     set worst [expr {max($worst, $late)}]
     if {$late <= 0.0} continue
     set gate [$chip findInst $gate_name]
-    set gate_clock [$gate findITerm CLK]
-    set driver [[$gate_clock getNet] getFirstOutput]
+    if {[dict exists $feed_buffers $gate_name]} {
+      set feed [dict get $feed_buffers $gate_name]
+      set clock_in [$feed findITerm A]
+    } else {
+      set feed ""
+      set clock_in [$gate findITerm CLK]
+    }
+    set driver [[$clock_in getNet] getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
     set parent [[[$driver getInst] findITerm A] getNet]
     if {[llength [$parent getBTerms]]} continue
-    $gate_clock disconnect
-    $gate_clock connect $parent
+    set parent_driver [$parent getFirstOutput]
+    if {$parent_driver eq "NULL"} continue
+    lassign [iterm_centre $parent_driver] px py
+    $clock_in disconnect
+    $clock_in connect $parent
+    if {$feed ne ""} {
+      $feed setLocation $px $py
+    } else {
+      lassign [iterm_centre [$gate findITerm CLK]] gx gy
+      if {(abs($gx - $px) + abs($gy - $py)) > [um $feed_distance_um]} {
+        set feed [odb::dbInst_create $chip $feed_master "clkbuf_feed_[dict size $feed_buffers]"]
+        set feed_net [odb::dbNet_create $chip "clknet_feed_[dict size $feed_buffers]"]
+        $feed_net setSigType CLOCK
+        [$feed findITerm A] connect $parent
+        [$feed findITerm Y] connect $feed_net
+        set gate_clock [$gate findITerm CLK]
+        $gate_clock disconnect
+        $gate_clock connect $feed_net
+        $feed setLocation $px $py
+        $feed setPlacementStatus PLACED
+        dict set feed_buffers $gate_name $feed
+      }
+    }
     incr moved
   }
-  puts [format "clock: input-register gates up to %.1f ps late at FF, %d moved up one buffer" $worst $moved]
+  puts [format "clock: input-register gates up to %.1f ps late at FF, %d moved up one buffer, %d fed by their own buffer" \
+    $worst $moved [dict size $feed_buffers]]
   if {$moved == 0} break
 }
+legalize
