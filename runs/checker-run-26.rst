@@ -161,7 +161,7 @@ pin of func after the stage's own repair):
      - 9 (worst 68.3 ps)
      - 5 (worst 68.3 ps)
    * - gate clock pins over 65 ps
-     - 4
+     - 3
      - 0
    * - hold buffers at the tree stage (endpoints before repair)
      - 2,807 (1,659)
