@@ -1386,18 +1386,25 @@ has a watchdog, and all twelve runs take under 40 s together on the RTL.
    * - fault_latency
      - every cause with an empty queue, eight simultaneous switches each
        followed by returns with one wrong, a return just before a switch,
-       and a queued case checked against 9 + 2 x records ahead
+       a queued case checked against 9 + 2 x records ahead, and twelve
+       records in a row on each core that each switch task, decided no
+       slower than one every four cycles
      - fault_latency_cycles (limit 9)
    * - resets
      - each reset alone in mid-traffic with an access in the first cycle
        after it, resets at their minimum length alone and together from a
        random state and in every cycle of a transfer between the clocks,
-       first record task 0 treated as a switch
+       first record task 0 treated as a switch, and both resets in
+       scan_mode, where rst_cfg_n alone gates the AXI ready outputs and
+       rst_core_n, clocked by scan_clk, takes effect two edges sooner than
+       in functional mode and leaves a faulted core's flt_core low
      -
    * - park_wake
      - park with drain and context save, park one cycle after an offending
        record, park with full queues, wake and reload, tasks resuming
-       mid-code, credits after the wake with one idle and one busy stream
+       mid-code, credits after the wake with one idle and one busy stream,
+       and a park with live tasks taking at least one cycle more per task
+       than a park with none
      -
    * - power_loss
      - loss of pwr_chk_good, a short dip, a loss during a park, a pending
@@ -1406,11 +1413,14 @@ has a watchdog, and all twelve runs take under 40 s together on the RTL.
      -
    * - rearm
      - fault on one core, context rewrite and re-arm while the others run,
-       no false fault
+       no false fault, and each of the 56 tasks switched in after the
+       context writes of all the others
      -
    * - migration
      - a task moving with a backlog on the old core (the wait, no false
-       fault) and the task_busy limit
+       fault), the task_busy limit, and a task taken over and handed on
+       while its write-back waits behind switch-in reads, with every core
+       as the taker
      -
    * - stack
      - overflow, underflow, call chains to depth 8 and returns through all
@@ -1431,6 +1441,21 @@ has a watchdog, and all twelve runs take under 40 s together on the RTL.
      - random legal and faulting traffic on all streams with a seed, every
        verdict against the model
      -
+
+Sign-off's mutation check draws its mutants itself and runs the bench on
+each. Three mutants at the top survive it, and we found no run through the
+top's ports that tells them from the design:
+
+* the clamp of cfg_rdata bit 26 held open, because the core-side registers
+  read cfg_rdata only while cfg_ack is high, and both clamps share one
+  isolation enable;
+* bit 3 of the stack pointer's "depth - 3" inverted, which changes only the
+  write of stack entry 6 at depth 1, an entry above the depth that a call
+  overwrites before any read and that a context read returns as zero (only
+  a depth of 9 or more, which the interface does not allow, would show it);
+* the AXI slave's forward condition held at 1 for its core window, which
+  the clk_core side reads only in IDLE, one edge after the forward, when the
+  register already holds the right value.
 
 Our own scripts cover what signoff does not measure:
 

@@ -1917,11 +1917,19 @@ module dungloe_tb;
   // read back while SAVE_WAIT holds the park, and kept for the wake.
   context_t restore_ctx [64];
   bit restore_known [64];
+  int park_length;            // cycles from pwr_park_req to pwr_park_ack
+  int park_live_tasks;        // tasks the park writes back
 
   task automatic park(bit save);
     int start;
     bit [31:0] status;
     pause_all();
+    park_live_tasks = 0;
+    for (int c = 0; c < 8; c++) begin
+      if (model.has_task[c] && !model.handed_over[c] && !model.faulted[c]) begin
+        park_live_tasks++;
+      end
+    end
     pwr_park_req = 1'b1;
     start = cycle;
     wait_ready(0, 40);
@@ -1970,6 +1978,7 @@ module dungloe_tb;
       end
       @(negedge clk_core);
     end
+    park_length = cycle - start;
     for (int c = 0; c < 8; c++) begin
       if (expect_fault[c].active) begin
         bench_error($sformatf("core %0d: parked before its %s fault reached flt_core", c,
@@ -2325,6 +2334,45 @@ module dungloe_tb;
                                 rise_cycle, last, order, expect_order));
         end
       end
+    end
+
+    // A switch on every record, one core at a time
+    for (int c = 0; c < 8; c++) begin
+      switch_every_record(c, 12);
+    end
+  endtask
+
+  // Three tasks of depth 0 to 3 in turn, each record a switch. Nothing comes
+  // from the context store, so each switch costs exactly one extra slot and
+  // the core decides a record every four cycles.
+  task automatic switch_every_record(int c, int count);
+    int tasks [3];
+    int base;
+    int first_credit;
+    int start;
+    for (int k = 0; k < 3; k++) begin
+      tasks[k] = 24 + 8 * k + c;
+      task_bank[tasks[k]] = c % 4;
+      set_depth(tasks[k], 0, 3);
+      need_call[tasks[k]] = 0;
+      ctx_load(tasks[k], fresh_context(tasks[k]));
+    end
+    push(c, OP_BRANCH, tasks[2], 0, 1);
+    wait_idle(1 << c);
+    base = credit_pulses[c];
+    for (int i = 0; i < count; i++) begin
+      push(c, OP_BRANCH, tasks[i % 3], 0, i == 0);
+    end
+    start = cycle;
+    while (credit_pulses[c] == base && cycle - start < 100) begin
+      @(negedge clk_core);
+    end
+    first_credit = last_credit_cycle[c];
+    wait_idle(1 << c);
+    if (credit_pulses[c] - base != count || last_credit_cycle[c] - first_credit > 4 * (count - 1)) begin
+      bench_error($sformatf("core %0d: %0d switches in a row returned %0d credits over %0d cycles, not %0d over %0d",
+                            c, count, credit_pulses[c] - base, last_credit_cycle[c] - first_credit, count,
+                            4 * (count - 1)));
     end
   endtask
 
@@ -2856,6 +2904,64 @@ module dungloe_tb;
         end
       end
     end
+
+    // A task taken over while its write-back waits, by a core on each engine
+    for (int taker = 0; taker < 8; taker++) begin
+      takeover_behind_reads(taker, (taker + 1) % 8, (taker + 2) % 8);
+      takeover_behind_reads(taker, (taker + 5) % 8, (taker + 7) % 8);
+    end
+  endtask
+
+  // The taker and the follower have no task. Every other core switches to a
+  // deep task in the same cycle, and the taker takes over the task that the
+  // holder leaves with that switch, makes a return on it and leaves it at
+  // once. The follower asks for the task eight cycles after the switches,
+  // when the taker holds it, and takes it from the taker. The holder's
+  // write-back waits behind the switch-in reads, and the taker must not leave
+  // before it has landed, or two write-backs of the task would be queued.
+  task automatic takeover_behind_reads(int taker, int follower, int holder);
+    int moved;
+    context_t ctx;
+    item_t item;
+    moved = pool[holder][0];
+    stop_traffic();
+    rearm_faulted();
+    set_check(0);
+    for (int c = 0; c < 8; c++) begin
+      if (c != taker && c != follower) begin
+        set_depth(pool[c][0], c == holder ? 2 : 0, 3);
+        set_depth(pool[c][1], 6, 8);
+        ctx_load(pool[c][0], fresh_context(pool[c][0]));
+        ctx_load(pool[c][1], fresh_context(pool[c][1]));
+      end
+    end
+    set_depth(pool[taker][2], 0, 3);
+    ctx_load(pool[taker][2], fresh_context(pool[taker][2]));
+    set_check(1);
+    for (int c = 0; c < 8; c++) begin
+      if (c != taker && c != follower) begin
+        push(c, OP_BRANCH, pool[c][0], 0, 1);
+      end
+    end
+    wait_idle(8'hFF);
+    for (int c = 0; c < 8; c++) begin
+      if (c != taker && c != follower) begin
+        push(c, OP_BRANCH, pool[c][1], 0, 1, 1);
+      end
+    end
+    item = new_item(OP_RETURN, moved);
+    item.sync = 1;
+    item.wait_resolves = 1;
+    pending[taker].push_back(item);
+    push(taker, OP_BRANCH, pool[taker][2]);
+    run_sync();
+    wait_cycles(6);
+    push(follower, OP_LEGAL, moved);
+    push(follower, OP_LEGAL, moved);
+    wait_idle(8'hFF);
+    push(follower, OP_BRANCH, pool[follower][2]);
+    wait_idle(8'hFF);
+    ctx_check(moved, ctx);
   endtask
 
   // RE-ARM
@@ -2918,6 +3024,27 @@ module dungloe_tb;
       gen_on[c] = 1;
       wait_cycles(300);
     end
+    every_task_switch();
+  endtask
+
+  // Every task's hot state, each switched in after the context writes of all
+  // the others
+  task automatic every_task_switch();
+    stop_traffic();
+    rearm_faulted();
+    set_check(0);
+    for (int t = 0; t < 56; t++) begin
+      task_bank[t] = t % 4;
+      set_depth(t, 0, 3);
+      need_call[t] = 0;
+      ctx_load(t, fresh_context(t));
+    end
+    set_check(1);
+    for (int t = 0; t < 56; t++) begin
+      push(t % 8, OP_BRANCH, t);
+      push(t % 8, OP_LEGAL, t);
+    end
+    wait_idle(8'hFF);
   endtask
 
   // RANDOM
@@ -3319,6 +3446,8 @@ module dungloe_tb;
   // PARK AND WAKE
 
   task automatic test_park_wake();
+    int written_back;
+    int written_back_length;
     power_on();
     standard_setup(8, 500, POOL_OWN_BANK);
 
@@ -3476,13 +3605,25 @@ module dungloe_tb;
 
     // Records on every stream from the rail's return through the wake, with
     // VDD_CHK off while parked. The early release meets the wake with most
-    // credits in the fabric, the late one with none left.
+    // credits in the fabric, the late one with none left. The first park
+    // writes back the tasks left by the traffic above, the second has none,
+    // and each write-back takes a cycle of the context store.
     for (int round = 0; round < 2; round++) begin
       int delay;
       delay = (round == 0) ? 4 : 80;
       stop_traffic();
       rearm_faulted();
       park(0);
+      if (round == 0) begin
+        written_back = park_live_tasks;
+        written_back_length = park_length;
+        if (written_back == 0) begin
+          bench_error("bench: no live task at the park");
+        end
+      end else if (park_live_tasks != 0 || written_back_length - park_length < written_back) begin
+        bench_error($sformatf("park with %0d tasks to write back took %0d cycles, with %0d tasks %0d cycles",
+                              written_back, written_back_length, park_live_tasks, park_length));
+      end
       pwr_chk_good = 1'b0;
       wait_cycles(30);
       pwr_chk_good = 1'b1;
@@ -3717,6 +3858,94 @@ module dungloe_tb;
     axi_unlock();
     settle_after_core_reset();
     rd(REG_ID, data);
+    reload_after_core_reset();
+    gen_all(80, 20, 0);
+    wait_cycles(300);
+  endtask
+
+  task automatic scan_pulse(int count);
+    repeat (count) begin
+      scan_clk = 1'b1;
+      #5;
+      scan_clk = 1'b0;
+      #5;
+    end
+  endtask
+
+  // With pwr_park_req high the sequencer leaves reset straight into PARKED,
+  // so pwr_park_ack shows the edge at which rst_core_n took effect. In
+  // scan_mode that is two edges sooner, because the synchronizer is bypassed.
+  // The checker's clock gate is held open there, so the checker takes its
+  // reset from the sequencer and a faulted core's flag never reaches FAULT.
+  task automatic scan_core_reset();
+    int functional_edges;
+    int scan_edges;
+    int faulted;
+    stop_traffic();
+
+    // Release to pwr_park_ack in functional mode
+    axi_lock();
+    core_reset_assert();
+    pwr_park_req = 1'b1;
+    wait_cycles(8);
+    #0.2;
+    core_reset_release();
+    functional_edges = 0;
+    while (pwr_park_ack !== 1'b1 && functional_edges < 10) begin
+      @(posedge clk_core);
+      #0.05;
+      functional_edges++;
+    end
+    if (pwr_park_ack !== 1'b1) begin
+      bench_error("pwr_park_ack low after rst_core_n was released with pwr_park_req high");
+    end
+    pwr_park_req = 1'b0;
+    axi_unlock();
+    settle_after_core_reset();
+    reload_after_core_reset();
+
+    // A core holding a fault when the reset comes in scan_mode
+    faulted = 5;
+    push(faulted, OP_CAUSE, pool[faulted][0], CAUSE_SOURCE_RANGE, 1);
+    wait_rise(faulted);
+    wait_idle(1 << faulted);
+    drain_log(faulted);
+
+    // The same release in scan_mode, on scan_clk alone
+    axi_lock();
+    cfg_observe_point();
+    #0.05;
+    scan_mode = 1'b1;
+    #0.05;
+    core_reset_assert();
+    pwr_park_req = 1'b1;
+    scan_pulse(3);
+    rst_core_n = 1'b1;
+    scan_edges = 0;
+    while (pwr_park_ack !== 1'b1 && scan_edges < 10) begin
+      scan_pulse(1);
+      scan_edges++;
+    end
+    scan_pulse(3);
+    if (scan_edges != functional_edges - 2) begin
+      bench_error($sformatf("pwr_park_ack rose %0d scan_clk edges after rst_core_n in scan_mode, %0d clk_core edges in functional mode",
+                            scan_edges, functional_edges));
+    end
+    if (flt_core !== 8'h00) begin
+      bench_error($sformatf("flt_core %b after rst_core_n in scan_mode", flt_core));
+    end
+
+    // Back through rst_core_n in functional mode
+    core_reset_assert();
+    pwr_park_req = 1'b0;
+    scan_pulse(3);
+    cfg_observe_point();
+    #0.05;
+    scan_mode = 1'b0;
+    wait_cycles(12);
+    core_reset_release();
+    axi_unlock();
+    settle_after_core_reset();
     reload_after_core_reset();
     gen_all(80, 20, 0);
     wait_cycles(300);
@@ -3968,6 +4197,7 @@ module dungloe_tb;
     gen_all(80, 20, 0);
     wait_cycles(600);
     scan_reset_bypass();
+    scan_core_reset();
   endtask
 
   // TEST DISPATCH

@@ -69,7 +69,7 @@ holds the figures that
 | scan shift | every chain shifts | chains 0 to 5 of 1,928 to 1,929 flops, 6 of 930 and 7 of 156 pass on the final netlists (`make check-scan`, 12,659 scan flops) | run 16 |
 | four-state power cycle | clean on the final netlist | passes on the final netlists (11,177 cycles, a park and a loss of VDD_CHK, 15 faults matched, no unknown at any top output or always-on state element) | run 16 |
 | coverage | 90% lines and branches | checker 100% / 99.5%, top 96.5% / 95.9% (signoff's coverage check, RTL of 81062a1) | `make ci` at 619e77a and 5095984 |
-| mutants | 85% of 30, 70% of 20 control | checker 29 of 30 (96.7%, control 90%), top 26 of 30 (86.7%, control 90%); the survivors are listed in the check's notes | `make ci` at 619e77a and 5095984 |
+| mutants | 85% of 30, 70% of 20 control | checker 30 of 30, control 20 of 20; top 28 of 30, control 19 of 20, the three survivors without a port-visible difference (specification, Verification) | `signoff run --only lock,design,bench,mutants` at each level on the bench of the commit that adds the new cases |
 
 ### Static IR drop by rail
 
