@@ -353,4 +353,15 @@ recorded in the runs table.
        left 265 clock pins over the 65 ps limit and was dropped.
      - runs 26 and 27 (runs/checker-run-26.rst): fullest bin's clock cells
        45 -> 10 um2, fullest bin 83% -> 65%, tree-stage hold buffers
-       2,709 -> 2,807; the route of run 27 is pending
+       2,709 -> 2,807; run 27's route after eleven passes: 3 and 1
+       violations above the second and fourth pairs (105 and 98 in run 24b)
+   * - 36
+     - Above the third queue pair (x 150-170, y 40-60 um) the task state's
+       registers, their read multiplexers and their gated subtrees meet the
+       crossbar's east-west traffic. The global route overflows there by one
+       track on gcells of 20 to 24, and 2,056 of the 2,153 violations left
+       after eleven passes of run 27's route lie there.
+     - serious
+     - Open. Run 29 holds the window's rows (x 145-175, y 38-65 um) to 70%.
+     - run 27's route report after pass 10, its global-route congestion
+       report and a cell count in the window (runs/checker-run-26.rst)

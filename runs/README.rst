@@ -301,21 +301,21 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      - subtree buffers 137.2 um2 (399.6 in run 25); fullest bin 73% at the tree stage
    * - 27 gated subtrees spread and sized (`checker-run-26.rst`)
      - run 25's placement, tree stage with the spread and the sizing
-     - checker tree stage (route under way)
-     -
-     -
-     - 2,807 buffers at the tree, 144 in the hold stage
-     -
-     -
+     - checker detailed route, eleven passes (going on)
+     - -233.9 global route before its repair, -126.5 after the second round (70 endpoints); -30.1 after the repair stage (1 endpoint)
+     - -0.03 after the repair stage
+     - 2,807 buffers at the tree, 144 in the hold stage, 1,011 and 56 at global route; -0.6 ps after the repair stage
+     - 49
+     - 56,481 after pass 0, 24,352, 24,610, 7,554, 4,811, 3,905, 3,382, 2,993, 2,675, 2,398, 2,153 after pass 10, 2,056 of them in x 150-170, y 40-60 um
      - clock cells in the fullest bin 10 um2 (45 in run 25); fullest bin 65% at the tree stage
-   * - 28 trace-input gates fed by their own buffer (`checker-run-26.rst`)
+   * - 28 trace-input gates fed by their own buffer, the flow of 00aae38 (`checker-run-26.rst`)
      - as 27, with a BUFx12 for each gate moved up more than 20 um from its driver
-     - checker tree stage (route under way)
-     -
-     -
-     - 2,612 buffers at the tree
-     -
-     -
+     - checker detailed route, stopped in pass 8
+     - -190.6 global route before its repair, -90.7 after the second round (60 endpoints); 0.0 after the repair stage
+     - 0.0 after the repair stage
+     - 2,612 buffers at the tree, 309 and 22 at global route; -0.1 ps after the repair stage
+     - 49
+     - 57,735 after pass 0, 25,282, 25,765, 8,273, 5,895, 5,030, 4,426, 3,759 after pass 7
      - clock pins over 65 ps at SS on placement estimates: 5 (9 in run 27)
 
 Run 4's repair_timing table::

@@ -173,6 +173,61 @@ pin of func after the stage's own repair):
 The five pins left over are the leaf buffers on one net of the ungated
 tree (clknet_4_2__leaf_clk_regs, a BUFx16f driving 16 leaf buffers).
 
+Runs 27 and 28 at global route and detailed route
+--------------------------------------------------
+
+Both ran the global-route stage and the repair stage as committed, then the
+detailed route without a pass bound (27 at eight threads, 28 at six, side by
+side):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - run 27
+     - run 28
+   * - overflow after the stage's first route
+     - 49
+     - 49
+   * - setup before the stage's repair, after its second round
+     - -233.9 ps (283), -126.5 ps (70)
+     - -190.6 ps (252), -90.7 ps (60)
+   * - hold buffers at global route
+     - 1,011 and 56
+     - 309 and 22
+   * - after the repair stage: setup, hold
+     - -30.1 ps (1 endpoint), -0.6 ps
+     - 0.0 ps, -0.1 ps
+   * - route violations after passes 0 to 10
+     - 56,481, 24,352, 24,610, 7,554, 4,811, 3,905, 3,382, 2,993, 2,675,
+       2,398, 2,153
+     - 57,735, 25,282, 25,765, 8,273, 5,895, 5,030, 4,426, 3,759 (stopped
+       in pass 8)
+   * - pass times, passes 0 to 10
+     - 25, 28, 26, 15, 10, 7, 7, 6, 10, 14, 20 minutes
+     -
+
+Run 24b had 57,264 after pass 0 and 3,227 after pass 10. The windows above
+the second and fourth queue pairs are clean now (run 27's report after pass
+10: 3 violations at x 120-130, y 40-60 um, 1 at x 190-200, against 105 and
+98 in run 24b), but 2,056 of the 2,153 lie in x 150-170, y 40-60 um above
+the third pair (2,748 there in run 24b), on M2 to M5 (end-of-line keep-out,
+shorts, spacing), and the passes there grow longer. Run 28 was stopped to
+give its cores to the next run.
+
+In that window (x 150-160, y 40-60 um, run 27's repair-stage database) we
+count 95 registers of the task state, 385 unnamed logic cells, 92 placement
+buffers and 85 clock cells (66 tree buffers and 19 of the builder's dummy
+loads); the window's cells fill 57 to 65% of its area, no more than
+elsewhere in the engine band. The global route's overflows lie in the same
+columns (x 150-160, y 30-60 um): horizontal, one track over on gcells of 20
+to 24 tracks. The power grid there is the same as above the second and
+fourth pairs (two M5 straps, two M6 straps, a pair of M7 straps in 10 um).
+The task state's registers (2,867, centred at x 175, y 41 um) and their read
+multiplexers thus meet the crossbar's east-west traffic above this pair.
+Run 29 (under way) holds the rows of x 145-175, y 38-65 um to 70%.
+
 Open
 ----
 
@@ -180,4 +235,4 @@ Open
   route without a pass bound; its figures are added when they exist.
 * Five leaf-buffer inputs on one ungated branch net read up to 68.3 ps at
   SS on placement estimates (run 28).
-* Runs 27 and 28 both go on to a detailed route.
+* The third pair's window (above) holds the route; run 27's route goes on.

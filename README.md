@@ -26,33 +26,31 @@ and the project's own checks are in place at full size. The design is
 and 8f3d193, RTL of 78f2041), and the checker's routed and final figures
 below come from it. Since then the checker has gained a register ahead of
 the compare (81062a1), and the flow a designed clock tree with a 65 ps
-clock-path slew limit, SLVT for setup repair, port buffers, repair on
-global-route parasitics, the queue grid, the router's reserve split by
-layer, ECO repair with only the changed nets routed, two ECO rounds at the
-top, views with derated checks, and a GDS streamed from the database. Up
-to run 22 global placement raised its target density for every bin,
-because the density limits left too little free area, and the engine band
-filled to 77% of its padded rows; the detailed routes of those runs did not
-converge (run 21d: 31,719 violations after eight passes). The flow now
-keeps the target at 0.6 with limits the free rows can hold, pads every
-cell of the checker in legalization, lays the core's M5 straps every
-5.4 um, and repairs twice at global route. Run 24b, with the same
-limits, padding and core grid (but not the banks' own M5 straps), routed
-to 3,227 violations after eleven passes (first pass: run 21d 87,303, run
-24b 57,264), all but 42 of them in three windows above queue pairs where
-the tree stage piles up clock buffers. No routed checker reflects these
-changes yet. Run 20 took the top's flow to GDS on run 16's routed checker,
-and signoff's slack, electrical, clocks and sdc checks pass on it. The
-checker's figures of the current flow are run 25's at global route (the
-flow of 5bf43ec, stopped before the stage wrote its database) and run
-24b's route (runs/checker-run-24.rst), and the top's are run 20's;
-`runs/README.rst` names the run behind each figure, and runs/signoff.csv
-holds the figures that
-`signoff run --record` wrote for run 16.
+clock-path slew limit, SLVT for setup repair, port buffers, the queue grid,
+the router's reserve split by layer, density limits that global placement
+keeps at its 0.6 target, padded legalization, M5 straps every 5.4 um in the
+core, ECO repair with only the changed nets routed, two ECO rounds at the
+top, views with derated checks and a GDS streamed from the database.
+
+The tree stage now moves every cell of a gated subtree onto one of its
+registers and sizes the subtree buffers from BUFx4 (run 27: the fullest
+bin's clock cells 45 -> 10 um2), and a repair stage of its own after global
+route repairs on the router's estimate (runs 26 and 28: 0.0 ps at global
+route after it). Run 27, with the tree stage of 7d20c38, routed to 2,153
+violations after eleven passes (run 24b: 3,227), 2,056 of them in one
+window above the third queue pair, where the task state's registers and
+read logic meet the crossbar's traffic; its route had not converged when
+these figures were taken, and no routed checker of the current flow exists
+yet. Run 20 took the top's flow to GDS on run 16's routed checker, and
+signoff's slack, electrical, clocks and sdc checks pass on it. The
+checker's figures of the current flow are runs 27 and 28
+(runs/checker-run-26.rst), and the top's are run 20's; `runs/README.rst`
+names the run behind each figure, and runs/signoff.csv holds the figures
+that `signoff run --record` wrote for run 16.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 900 MHz at SS, 5% OCV, 3% setup uncertainty | checker at global route after its repair: -154.6 ps (run 17), -144.6 ps (run 19b, 286 endpoints), -89.2 ps (run 21d, 108 endpoints; -10.4 ps before the repair), -87.0 ps (run 24b, spread placement, -190.8 ps before the repair), against -418.2 ps before repair in run 16; checker routed -454.9 ps (run 16); top +17.1 ps in signoff's slack (run 20); flat -445.0 ps (run 16) | runs 16, 17, 19b, 20, 21, 24 |
+| clock | 900 MHz at SS, 5% OCV, 3% setup uncertainty | checker at global route after the repair stage: 0.0 ps (runs 26 and 28), -30.1 ps (run 27, 1 endpoint), -17.1 ps (run 25); after the global-route stage's own repair -68.0 to -126.5 ps (runs 25 to 28), against -418.2 ps before repair in run 16; checker routed -454.9 ps (run 16); top +17.1 ps in signoff's slack (run 20); flat -445.0 ps (run 16) | runs 16, 20, 25 to 28 |
 | hold | 8 ps at FF (14 ps inside the checker) | checker -80.3 ps routed (run 16); top +4.7 ps at FF in signoff's slack, every mode (run 20); flat -69.7 ps, -31.0 ps at the boundary (run 16); flat on run 20's top with run 16's checker: -67.6 ps inside the checker, +1.8 ps at the boundary at FF | runs 16, 20 |
 | clock tree | signoff's clocks check, clock-pin slew at most 60 ps at TT | checker, run 16: slew 276.3 ps at TT on 843 pins, port skew 82.2 ps (55.6); the designed tree on run 16's placement, before repair: 10 pins over 60 ps at TT (234 before); macros 37 to 47 ps ahead of the registers at FF (run 17); top passes signoff's clocks check, slew 44.1 ps at TT (run 20) | runs 16, 17, 20 |
 | fault latency | at most 9 cycles | 8 (bench_fault_latency_cycles) | bench, RTL of 81062a1 |
@@ -62,14 +60,14 @@ holds the figures that
 | SLVT share | at most 25% | checker at global route 2.37% (run 17), 2.08% (run 19a); 0% at final in run 16, before SLVT was allowed | runs 16, 17, 19a |
 | die | 1.6:1, at most 43,687 um2 | 264.384 x 165.24 um | run 2 |
 | routing layers | signals on M1 to M7 | M2 to M7, checked by the floorplan script | run 2 |
-| global route overflow | none | checker 1,933 (run 16), 1,486 (run 17), 3,638 (run 18), 1,063 (run 19a), 1,225 (run 19b), 0 (run 21d), 73 (run 24b, spread placement); top 0 | runs 16 to 24 |
-| detailed route | no violation | checker 25,779 after three passes (bounded, run 16); 31,719 after eight passes of run 21d, not converging; 3,227 after eleven passes of run 24b, in three windows above queue pairs; top 0 | runs 16, 21, 24 |
+| global route overflow | none | checker 1,933 (run 16), 0 (run 21d), 73 (run 24b, spread placement), 60 (run 25), 49 (runs 27 and 28) after the first route; the incremental routes after repair print no figure; top 0 | runs 16 to 28 |
+| detailed route | no violation | checker 25,779 after three passes (bounded, run 16); 3,227 after eleven passes of run 24b; 2,153 after eleven passes of run 27, 2,056 of them above the third queue pair, not converged; top 0 | runs 16, 24, 27 |
 | static IR drop | 3% at 1.25x workload power (0.6% checker, 1.8% top in the limits) | checker 1.87% VDD_CHK, 1.72% VSS in signoff's ir (run 16); 0.51% and 0.46% with the queue grid now in the flow, on run 16's database with only the grid rebuilt (runs/checker-ir-grid.rst); with the core's M5 straps at 5.4 um and the banks' at 2.7 um, 0.35% and 0.45% in `make ir-checker`'s estimate on run 24b's placement (0.30% and 0.30% with the old grid on run 24a's), signoff's ir not run; top passes signoff's ir | runs 16, 24 |
 | unclamped checker outputs | none | 100 outputs, 100 clamps, on the final top (`make check-clamps`) | run 16 |
 | scan shift | every chain shifts | chains 0 to 5 of 1,928 to 1,929 flops, 6 of 930 and 7 of 156 pass on the final netlists (`make check-scan`, 12,659 scan flops) | run 16 |
 | four-state power cycle | clean on the final netlist | passes on the final netlists (11,177 cycles, a park and a loss of VDD_CHK, 15 faults matched, no unknown at any top output or always-on state element) | run 16 |
-| coverage | 90% lines and branches | checker 100% / 99.5%, top 96.5% / 95.9% (signoff's coverage check, RTL of 81062a1) | `make ci` at 619e77a and 5095984 |
-| mutants | 85% of 30, 70% of 20 control | checker 30 of 30, control 20 of 20; top 28 of 30, control 19 of 20, the three survivors without a port-visible difference (specification, Verification) | `signoff run --only lock,design,bench,mutants` at each level on the bench of the commit that adds the new cases |
+| coverage | 90% lines and branches | checker 100% / 99.5%, top 96.5% / 95.9% (signoff's coverage check, RTL of 81062a1) | `make ci` at 619e77a, 5095984 and ce8ec6d |
+| mutants | 85% of 30, 70% of 20 control | checker 30 of 30, control 20 of 20; top 28 of 30, control 19 of 20, the three survivors without a port-visible difference (specification, Verification) | `make ci` at ce8ec6d |
 
 ### Static IR drop by rail
 
@@ -122,13 +120,16 @@ Closed:
 - Full-size RTL of both levels with the clamps, synchronizers, clock gates
   and memories behind wrappers, and our own macro models.
 - Self-checking testbench with its own reference model: twelve runs pass at
-  both levels, with coverage and mutants above their bars (CI at 619e77a and 5095984).
+  both levels, with coverage and mutants above their bars (CI at 619e77a,
+  5095984 and ce8ec6d; mutants at ce8ec6d: checker 30 of 30, top 28 of 30,
+  the top's survivors without a port-visible difference).
 - Flow stages from synthesis to GDS, run end to end at both levels in run
   16, and since extended: SLVT for setup repair only, port buffers on the
   partition, the checker's clock tree designed to a 65 ps clock-path limit
   (clock gates moved to and copied beside their registers, macros clocked
-  ahead, chains stitched by clock gate), repair on global-route
-  parasitics, two ECO rounds at the top with hold in every mode, views
+  ahead, chains stitched by clock gate, gated subtrees spread over their
+  registers and sized from BUFx4), repair on global-route parasitics and a
+  repair stage on the router's estimate after global route, two ECO rounds at the top with hold in every mode, views
   with derated checks and the partition's mean latency, the top's offset
   aimed at that latency, and a GDS streamed from the database's own shapes
   with a check that fails on any missing shape.
@@ -147,29 +148,20 @@ Closed:
   both levels and these checks.
 
 Open (each in signoff/pending or the runs table):
-- The checker's detailed route. Up to run 22 global placement raised its
-  target density for every bin (GPL-0302) and filled the engine band to
-  77% of its padded rows. With limits that keep the target at 0.6, padding
-  in legalization and the core's M5 straps at 5.4 um, run 24b's route fell
-  from 57,264 violations after the first pass to 3,227 after eleven (run
-  21d: 87,303 and 31,719 after eight); it was stopped in its twelfth. All
-  but 42 of them lie in three windows above queue pairs (2,747 above the
-  third pair, where run 11's route also ended), the bins where the clock
-  gates' subtrees put their BUFx16f root and branch buffers (up to 33 um2
-  of clock buffers in one 10 um bin, 80% cell density at global route).
-  A tree on BUFx8 halved those piles but left 265 clock pins over the
-  65 ps limit, against 30 (runs/checker-run-24.rst). No routed checker of the current flow exists.
-  Run 16's bounded route (25,779 violations) is the last routed checker,
-  so its drc, lvs and routing checks fail.
-- The checker's timing at global route: -87.0 ps after two repair rounds
-  on placement estimates (run 24b, -190.8 ps before them; the spread costs
-  wire), -68.0 ps in run 25, the committed flow. A further round on the
-  router's own estimate reached +19.2 ps on run 24b's database in a
-  session of its own, but did not finish within 14 to 25 minutes as a
-  later round of the stage's session (run 25, three tries), so it is not in
-  the flow. -454.9 ps routed in run 16. The ECO stage repairs the
-  checker with its changed nets routed alone, not yet run on a routed
-  checker.
+- The checker's detailed route. With the gated subtrees spread and sized,
+  run 27's route fell from 56,481 violations after the first pass to
+  2,153 after eleven (run 24b: 57,264 and 3,227), and the windows above the
+  second and fourth queue pairs are clean, but 2,056 of them lie in one
+  window above the third pair (x 150-170, y 40-60 um), where the global
+  route's overflows also lie and the task state's registers and read logic
+  meet the crossbar's traffic (runs/checker-run-26.rst). Run 29 holds that
+  window's rows to 70%; it was under way at this commit. No routed checker
+  of the current flow exists. Run 16's bounded route (25,779 violations)
+  is the last routed checker, so its drc, lvs and routing checks fail.
+- The checker's timing: 0.0 ps at global route after the repair stage in
+  runs 26 and 28 and -30.1 ps (1 endpoint) in run 27; -454.9 ps routed in
+  run 16. The ECO stage repairs the checker with its changed nets routed
+  alone, not yet run on a routed checker.
 - The checker's clock tree is not yet judged routed; run 16's fails the
   clocks check and the clock-pin slew script.
 - The checker's static IR drop: 1.87% / 1.72% in run 16's signoff. The
@@ -190,10 +182,9 @@ Open (each in signoff/pending or the runs table):
   its worst clock pin went from 72.7 to 57.2 ps at SS), not yet routed.
 - Records of a task still queued on its old core after a migration are not
   ordered (specification, section Open limitations).
-- CI took 26 minutes at 1dcb9f9 (clean clone, empty HOME, 7 passed, run
-  at low priority beside two runs of seven threads; the checker's
-  placement 1,150 s of it), 29.5 minutes at f39f0d2 and 26 minutes at
-  5095984, above its 20-minute aim.
+- CI took 23 minutes at ce8ec6d (clean clone, empty HOME, 7 passed, run
+  at low priority beside two detailed routes), 30 minutes at 5bf43ec and
+  26 minutes at 1dcb9f9, above its 20-minute aim.
 
 ## Tools
 
