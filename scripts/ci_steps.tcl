@@ -1,16 +1,18 @@
-# Runs the landing checks and counts them; any failing step fails CI. The two
-# function checks run beside the flow, since each uses only a few cores.
+# Runs the landing checks and counts them; any failing step fails CI. The
+# function checks run beside the flow in four parts, since each uses only a
+# few cores and the mutants take as long as the bench and coverage together.
+# The early check of the placed partition runs beside the top's steps.
 
-set background {
-    function-dungloe  {make ci-function-dungloe SIGNOFF_JOBS=4}
-    function-checker  {make ci-function-checker SIGNOFF_JOBS=4}
-}
-set foreground {
-    lock              {signoff lock}
-    flow-checker      {make ci-flow THREADS=6}
-    early-checker     {make ci-early-checker SIGNOFF_JOBS=4}
-    early-dungloe     {make ci-early-dungloe SIGNOFF_JOBS=4}
-    flow-dungloe      {make floorplan-dungloe THREADS=4 VIEW_SOURCE=3_place}
+set steps {
+    start  bench-dungloe    {make ci-bench-dungloe SIGNOFF_JOBS=3}
+    start  bench-checker    {make ci-bench-checker SIGNOFF_JOBS=3}
+    start  mutants-dungloe  {make ci-mutants-dungloe SIGNOFF_JOBS=3}
+    start  mutants-checker  {make ci-mutants-checker SIGNOFF_JOBS=3}
+    run    lock             {signoff lock}
+    run    flow-checker     {make ci-flow THREADS=6}
+    start  early-checker    {make ci-early-checker-placed SIGNOFF_JOBS=4}
+    run    early-dungloe    {make ci-early-dungloe SIGNOFF_JOBS=4}
+    run    flow-dungloe     {make floorplan-dungloe THREADS=4 VIEW_SOURCE=3_place}
 }
 
 set passed 0
@@ -35,26 +37,27 @@ proc report {name status seconds} {
     flush stdout
 }
 
-# BACKGROUND STEPS
+# STEPS
 set start [clock seconds]
-foreach {name command} $background {
-    file delete -force build/ci/$name.rc
-    puts "ci: $name started: $command"
-    exec sh -c "[join $command] > build/ci/$name.log 2>&1; echo \$? > build/ci/$name.rc" &
-}
-flush stdout
-
-# FOREGROUND STEPS
-foreach {name command} $foreground {
-    set began [clock seconds]
-    puts "ci: $name: $command"
+set started {}
+foreach {how name command} $steps {
+    if {$how eq "start"} {
+        file delete -force build/ci/$name.rc
+        puts "ci: $name started: $command"
+        exec sh -c "[join $command] > build/ci/$name.log 2>&1; echo \$? > build/ci/$name.rc" &
+        lappend started $name
+    } else {
+        set began [clock seconds]
+        puts "ci: $name: $command"
+        flush stdout
+        set status [catch {exec {*}$command >& build/ci/$name.log}]
+        report $name $status [expr {[clock seconds] - $began}]
+    }
     flush stdout
-    set status [catch {exec {*}$command >& build/ci/$name.log}]
-    report $name $status [expr {[clock seconds] - $began}]
 }
 
-# WAIT FOR THE BACKGROUND STEPS
-foreach {name command} $background {
+# STEPS IN THE BACKGROUND
+foreach name $started {
     while {![file exists build/ci/$name.rc] || [file size build/ci/$name.rc] == 0} {
         after 5000
     }
