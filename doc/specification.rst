@@ -1478,9 +1478,9 @@ Our own scripts cover what signoff does not measure:
   SDC sets a clock-path slew limit.
 
 Sign-off is the installed command signoff, run on the checker's
-configuration and then the top's. CI runs ``signoff run --only
-lock,design,bench`` and ``signoff run --early`` on each level, and takes the
-flow through global placement of the checker. ``make signoff`` rebuilds both
+configuration and then the top's. CI runs ``signoff run --only`` with
+lock, design, bench, coverage and mutants and ``signoff run --early`` on
+each level, and takes the flow through placement of the checker. ``make signoff`` rebuilds both
 levels from a clean checkout and runs the command and the scripts above. A
 miss stands in the pending list with its figure until it is closed.
 

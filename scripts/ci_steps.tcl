@@ -9,7 +9,7 @@ set steps {
     start  mutants-dungloe  {make ci-mutants-dungloe SIGNOFF_JOBS=3}
     start  mutants-checker  {make ci-mutants-checker SIGNOFF_JOBS=3}
     run    lock             {signoff lock}
-    run    flow-checker     {make ci-flow THREADS=6}
+    run    flow-checker     {make -j 2 ci-flow THREADS=6}
     start  early-checker    {make ci-early-checker-placed SIGNOFF_JOBS=4}
     run    early-dungloe    {make ci-early-dungloe SIGNOFF_JOBS=4}
     run    flow-dungloe     {make floorplan-dungloe THREADS=4 VIEW_SOURCE=3_place}
