@@ -357,11 +357,13 @@ recorded in the runs table.
        violations above the second and fourth pairs (105 and 98 in run 24b)
    * - 36
      - Above the third queue pair (x 150-170, y 40-60 um) the task state's
-       registers, their read multiplexers and their gated subtrees meet the
-       crossbar's east-west traffic. The global route overflows there by one
-       track on gcells of 20 to 24, and 2,056 of the 2,153 violations left
-       after eleven passes of run 27's route lie there.
+       registers (spread over x 113 to 241 um) and their read logic add
+       about 200 nets to the crossbar's east-west traffic: 844 nets cross
+       there against 582 above the second pair. The global route overflows
+       there by one track on gcells of 20 to 24, and 2,056 of the 2,153
+       violations left after eleven passes of run 27's route lie there.
      - serious
      - Open. Run 29 holds the window's rows (x 145-175, y 38-65 um) to 70%.
      - run 27's route report after pass 10, its global-route congestion
-       report and a cell count in the window (runs/checker-run-26.rst)
+       report, a cell count and a count of crossing nets in the window
+       (runs/checker-run-26.rst)

@@ -317,6 +317,15 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      - 49
      - 57,735 after pass 0, 25,282, 25,765, 8,273, 5,895, 5,030, 4,426, 3,759 after pass 7
      - clock pins over 65 ps at SS on placement estimates: 5 (9 in run 27)
+   * - 29 the third pair's window held to 70% (`checker-run-26.rst`)
+     - as 28, rows of x 145-175, y 38-65 um at 70% (not committed)
+     - checker tree stage and hold stage (global route under way)
+     -
+     -
+     - 3,940 buffers at the tree, 212 in the hold stage
+     -
+     -
+     - window's bins 31-36% at placement (46-56% in run 27)
 
 Run 4's repair_timing table::
 

@@ -224,9 +224,43 @@ elsewhere in the engine band. The global route's overflows lie in the same
 columns (x 150-160, y 30-60 um): horizontal, one track over on gcells of 20
 to 24 tracks. The power grid there is the same as above the second and
 fourth pairs (two M5 straps, two M6 straps, a pair of M7 straps in 10 um).
-The task state's registers (2,867, centred at x 175, y 41 um) and their read
-multiplexers thus meet the crossbar's east-west traffic above this pair.
-Run 29 (under way) holds the rows of x 145-175, y 38-65 um to 70%.
+What differs is the traffic. We counted the nets whose global-route
+guides on M2, M4 or M6 cross a vertical line at y 40-60 um (run 27's
+repair-stage database):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - line
+     - nets
+     - with a task-state register
+     - clock nets
+     - other
+   * - x 152.5 um, above the third pair
+     - 844
+     - 236
+     - 48
+     - 560
+   * - x 100 um, above the second pair
+     - 582
+     - 42
+     - 16
+     - 524
+
+The task state's registers (2,867, centred at x 175, y 41 um, spread over
+x 113 to 241 um between the 10th and 90th percentiles) and their read
+logic thus add about 200 nets to the east-west traffic above this pair,
+where the crossbar's and the engines' nets already cross.
+
+Run 29 holds the rows of x 145-175, y 38-65 um to 70%, from the
+floorplan on (flow of 4e12a6d with that one change, not committed). Its
+placement brings the window's 10 um bins from 46-56% to 31-36% and the
+rows just above to 51-57%. Its tree stage needed 3,940 hold buffers (2,098
+endpoints before repair, against 2,612 in run 28), and its trace-input
+gates ended 10.6 ps late at FF after six rounds of moving up, since each
+step up also lengthens the feed buffer's wire. Its global route was under
+way at this commit.
 
 Open
 ----

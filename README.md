@@ -154,8 +154,9 @@ Open (each in signoff/pending or the runs table):
   second and fourth queue pairs are clean, but 2,056 of them lie in one
   window above the third pair (x 150-170, y 40-60 um), where the global
   route's overflows also lie and the task state's registers and read logic
-  meet the crossbar's traffic (runs/checker-run-26.rst). Run 29 holds that
-  window's rows to 70%; it was under way at this commit. No routed checker
+  meet the crossbar's traffic (runs/checker-run-26.rst, design review row
+  36). Run 29 holds that window's rows to 70%; it was under way at this
+  commit and is not in the flow. No routed checker
   of the current flow exists. Run 16's bounded route (25,779 violations)
   is the last routed checker, so its drc, lvs and routing checks fail.
 - The checker's timing: 0.0 ps at global route after the repair stage in
@@ -182,9 +183,12 @@ Open (each in signoff/pending or the runs table):
   its worst clock pin went from 72.7 to 57.2 ps at SS), not yet routed.
 - Records of a task still queued on its old core after a migration are not
   ordered (specification, section Open limitations).
-- CI took 23 minutes at ce8ec6d (clean clone, empty HOME, 7 passed, run
-  at low priority beside two detailed routes), 30 minutes at 5bf43ec and
-  26 minutes at 1dcb9f9, above its 20-minute aim.
+- CI on a clean clone with an empty HOME, at low priority beside the
+  checker runs: 23 minutes at ce8ec6d (7 passed), 23 minutes at aa76b56
+  and 28 minutes at 4e12a6d (9 passed each, the function checks split in
+  two parts a level), above its 20-minute aim. The critical path is now the
+  partition's placement (863 and 1,096 s in those two runs) and the early
+  check on it (263 and 350 s).
 
 ## Tools
 
@@ -198,7 +202,7 @@ project's sign-off: only SIGNOFF PASS from it is signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, as `.ci/run` calls them (about 30 minutes on 15 cores, longer under load) |
+| `make ci` | the landing checks, as `.ci/run` calls them (about 23 minutes on 15 cores, longer under load) |
 | `make handoff` | every hand-off view of both levels in build/handoff |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, then the project's own checks |
 | `make gds-checker`, `make gds-dungloe` | a level through detailed route, ECO, fill and GDS |
