@@ -301,12 +301,12 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      - subtree buffers 137.2 um2 (399.6 in run 25); fullest bin 73% at the tree stage
    * - 27 gated subtrees spread and sized (`checker-run-26.rst`)
      - run 25's placement, tree stage with the spread and the sizing
-     - checker detailed route, eleven passes (going on)
+     - checker detailed route, thirteen passes (going on)
      - -233.9 global route before its repair, -126.5 after the second round (70 endpoints); -30.1 after the repair stage (1 endpoint)
      - -0.03 after the repair stage
      - 2,807 buffers at the tree, 144 in the hold stage, 1,011 and 56 at global route; -0.6 ps after the repair stage
      - 49
-     - 56,481 after pass 0, 24,352, 24,610, 7,554, 4,811, 3,905, 3,382, 2,993, 2,675, 2,398, 2,153 after pass 10, 2,056 of them in x 150-170, y 40-60 um
+     - 56,481 after pass 0, 24,352, 24,610, 7,554, 4,811, 3,905, 3,382, 2,993, 2,675, 2,398, 2,153 after pass 10, 2,056 of them in x 150-170, y 40-60 um; 2,021 and 1,790 after passes 11 and 12
      - clock cells in the fullest bin 10 um2 (45 in run 25); fullest bin 65% at the tree stage
    * - 28 trace-input gates fed by their own buffer, the flow of 00aae38 (`checker-run-26.rst`)
      - as 27, with a BUFx12 for each gate moved up more than 20 um from its driver
@@ -319,11 +319,11 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      - clock pins over 65 ps at SS on placement estimates: 5 (9 in run 27)
    * - 29 the third pair's window held to 70% (`checker-run-26.rst`)
      - as 28, rows of x 145-175, y 38-65 um at 70% (not committed)
-     - checker tree stage and hold stage (global route under way)
-     -
-     -
-     - 3,940 buffers at the tree, 212 in the hold stage
-     -
+     - checker repair stage (detailed route begun)
+     - -245.5 global route before its repair, -128.8 after the second round (65 endpoints); 0.0 after the repair stage
+     - 0.0 after the repair stage
+     - 3,940 buffers at the tree, 212 in the hold stage, 411 and 30 at global route; -3.4 ps after the repair stage
+     - 36
      -
      - window's bins 31-36% at placement (46-56% in run 27)
 

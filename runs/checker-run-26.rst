@@ -259,8 +259,12 @@ placement brings the window's 10 um bins from 46-56% to 31-36% and the
 rows just above to 51-57%. Its tree stage needed 3,940 hold buffers (2,098
 endpoints before repair, against 2,612 in run 28), and its trace-input
 gates ended 10.6 ps late at FF after six rounds of moving up, since each
-step up also lengthens the feed buffer's wire. Its global route was under
-way at this commit.
+step up also lengthens the feed buffer's wire. Its global route (1,338 s)
+overflowed 36 times after its first route (49 in run 27), 6 of them in
+the window's columns (11 in run 27, where 18 of 48 lay at x 150-170 um
+from y 30 to 70 um). Setup read -245.5 ps before the stage's repair and
+-128.8 ps (65 endpoints) after it, and 0.0 ps after the repair stage, with
+hold at -3.4 ps. Its detailed route had just begun at this commit.
 
 Open
 ----
