@@ -113,6 +113,13 @@ set queue_top [expr {$queue_y + 28.0}]
 # every macro).
 create_blockage -region [list 60.0 $core_bottom 205.0 [expr {$queue_top + 1.4}]] -max_density 80
 
+# Above the third queue pair the task state's registers, their read
+# multiplexers and their gated subtrees meet the crossbar's east-west
+# traffic: after ten passes run 27's route held 2,056 of its 2,153
+# violations in x 150-170, y 40-60 um, where the global route's horizontal
+# overflow also lies. The rows there are held to 70%.
+create_blockage -region [list 145.0 [expr {$queue_top + 1.4}] 175.0 65.0] -max_density 70
+
 # KEEP-OUTS
 # A hard blockage round each macro leaves room for pin access and taps.
 set chip [ord::get_db_block]

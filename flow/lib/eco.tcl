@@ -167,7 +167,32 @@ if {$mode eq $flow_mode && $unrouted > 0} {
     global_route -congestion_report_file $build_dir/reports/${stage}_congestion.rpt -allow_congestion \
       -congestion_iterations 10
   }
-  detailed_route -output_drc $build_dir/reports/${stage}_drc.rpt -verbose 1
+  # The detailed router can stop with DRT-1231 (a pin without an access
+  # point) on a net that the round did not touch, its old wires standing
+  # in the way. Each try destroys the wires of every net on the named
+  # pin's instance and routes again, up to three times; a fourth stop
+  # fails the stage.
+  set tries 0
+  while {[catch {detailed_route -output_drc $build_dir/reports/${stage}_drc.rpt -verbose 1} message]} {
+    incr tries
+    if {$tries > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+      error "eco: detailed route stopped: $message"
+    }
+    set slash [string last / $pin_name]
+    set instance [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$instance eq "NULL"} {
+      error "eco: detailed route stopped on $pin_name, whose instance is not in the database"
+    }
+    set cleared {}
+    foreach iterm [$instance getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend cleared [$net getName]
+      }
+    }
+    puts "eco: DRT-1231 on $pin_name, try $tries: wires of [llength $cleared] nets destroyed: $cleared"
+  }
 
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   set spef $build_dir/$stage.spef
