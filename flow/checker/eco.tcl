@@ -3,5 +3,5 @@
 # and hold repair. None are needed at present.
 
 # REPAIR
-# On, with the changed nets routed alone (flow/lib/eco.tcl, ROUTING).
+# On; every signal net is then routed again (flow/lib/eco.tcl, ROUTING).
 set eco_repair 1

@@ -50,16 +50,9 @@ proc design_is_routed {} {
   return 0
 }
 
-# The partition's changed nets are routed on their own, since routing every
-# net again there takes hours. The global router keeps the routes of the
-# unchanged nets from here on and routes only the changed ones at the end.
-set eco_route [dict get {checker changed dungloe all} $block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.10
-if {$eco_route eq "changed" && $mode eq $flow_mode} {
-  global_route -start_incremental -allow_congestion
-}
 
 set before [dict create]
 foreach instance [[ord::get_db_block] getInsts] {
@@ -140,11 +133,14 @@ foreach instance $changed {
 }
 
 # ROUTING
-# At the top every signal net is routed again, once a round, when any net
-# has lost its wires: on run 14's top the detailed router, with the old
-# wires kept, stopped on broken connectivity in nets next to the changes.
-# The partition routes only its changed nets, on guides from the global
-# router's incremental mode.
+# Every signal net is routed again, once a round, when any net has lost
+# its wires: on run 14's top the detailed router, with the old wires kept,
+# stopped on broken connectivity in nets next to the changes. Routing only
+# the changed nets on the partition failed twice in run 29: with the
+# global router's incremental mode opened ahead of the repair,
+# repair_setup stopped in its first pass with GRT-0703 (no route segment
+# at a pin position); opened after it, the detailed router's first pass
+# reached 1,994,387 violations at 30% (12,322 nets to route among 70,680).
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL"
@@ -152,47 +148,16 @@ foreach net [[ord::get_db_block] getNets] {
     incr unrouted
   }
 }
-if {$mode eq $flow_mode && $eco_route eq "changed"} {
-  puts "eco: $unrouted nets without wires, routed alone"
-  global_route -end_incremental -congestion_report_file $build_dir/reports/${stage}_congestion.rpt -allow_congestion
-}
 if {$mode eq $flow_mode && $unrouted > 0} {
-  if {$eco_route eq "all"} {
-    puts "eco: $unrouted nets without wires, every signal net routed again"
-    foreach net [[ord::get_db_block] getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+  puts "eco: $unrouted nets without wires, every signal net routed again"
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
-    global_route -congestion_report_file $build_dir/reports/${stage}_congestion.rpt -allow_congestion \
-      -congestion_iterations 10
   }
-  # The detailed router can stop with DRT-1231 (a pin without an access
-  # point) on a net that the round did not touch, its old wires standing
-  # in the way. Each try destroys the wires of every net on the named
-  # pin's instance and routes again, up to three times; a fourth stop
-  # fails the stage.
-  set tries 0
-  while {[catch {detailed_route -output_drc $build_dir/reports/${stage}_drc.rpt -verbose 1} message]} {
-    incr tries
-    if {$tries > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-      error "eco: detailed route stopped: $message"
-    }
-    set slash [string last / $pin_name]
-    set instance [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$instance eq "NULL"} {
-      error "eco: detailed route stopped on $pin_name, whose instance is not in the database"
-    }
-    set cleared {}
-    foreach iterm [$instance getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        lappend cleared [$net getName]
-      }
-    }
-    puts "eco: DRT-1231 on $pin_name, try $tries: wires of [llength $cleared] nets destroyed: $cleared"
-  }
+  global_route -congestion_report_file $build_dir/reports/${stage}_congestion.rpt -allow_congestion \
+    -congestion_iterations 10
+  detailed_route -output_drc $build_dir/reports/${stage}_drc.rpt -verbose 1
 
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   set spef $build_dir/$stage.spef
