@@ -363,7 +363,14 @@ recorded in the runs table.
        there by one track on gcells of 20 to 24, and 2,056 of the 2,153
        violations left after eleven passes of run 27's route lie there.
      - serious
-     - Open. Run 29 holds the window's rows (x 145-175, y 38-65 um) to 70%.
+     - The window's rows (x 145-175, y 38-65 um) are held to 70% from
+       the floorplan on, which takes cells and their pins out of it: its
+       horizontal guides fall from 87-104% of the tracks to 79-91%, the
+       level of the bins beside it that routed clean. A global-route
+       reserve over the window instead raised the overflow from 36 to 481
+       (run 30) and is not in the flow.
      - run 27's route report after pass 10, its global-route congestion
        report, a cell count and a count of crossing nets in the window
-       (runs/checker-run-26.rst)
+       (runs/checker-run-26.rst); run 29 (runs/checker-run-29.rst): zero
+       violations after pass 12 (1,790 in run 27), 86 after pass 7
+       (2,993)

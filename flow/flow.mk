@@ -212,7 +212,7 @@ eco_input = $(if $(filter 1,$(2)),6_route,$(call eco_name,$(1),$(shell expr $(2)
 define eco_round
 $(BUILD)/$(1)/stamps/$(call eco_stamp,$(1),$(2)).sha: $(BUILD)/$(1)/$(call eco_input,$(1),$(2)).odb FORCE
 	$$(call stamp,$(1),$(call eco_stamp,$(1),$(2)),$(BUILD)/$(1)/$(call eco_input,$(1),$(2)).odb $(FLOW_COMMON) \
-	  flow/lib/eco.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl \
+	  flow/lib/eco.tcl flow/lib/extract.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl \
 	  $(foreach mode,$(ECO_MODES_$(1)) func,constraints/$(1)/$(mode).sdc))
 
 $(BUILD)/$(1)/$(call eco_name,$(1),$(2)).odb: $(BUILD)/$(1)/stamps/$(call eco_stamp,$(1),$(2)).sha

@@ -13,11 +13,21 @@ set_parasitics
 # Nets with wires are extracted, the same for both corners, as the sign-off
 # command reads them. A net that an earlier session of the round changed has
 # lost its wires, so it is missing from the SPEF and keeps its estimate from
-# placement.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# placement. The extraction runs in a session of its own
+# (flow/lib/extract.tcl), since it would drop the router's patches from
+# the database that this session writes.
+proc extract_spef {database spef log} {
+  set ::env(EXTRACT_DB) $database
+  set ::env(EXTRACT_SPEF) $spef
+  exec [info nameofexecutable] -exit -no_init -threads $::env(THREADS) \
+    [file join $::flow_root lib extract.tcl] >& $log
+  if {![file exists $spef] || [file size $spef] == 0} {
+    error "eco: no parasitics extracted from $database (see $log)"
+  }
+}
 set spef $build_dir/${stage}_$mode.spef
-write_spef $spef
+file delete $spef
+extract_spef $build_dir/$stage.work.odb $spef $build_dir/logs/${stage}_${mode}_extract.log
 estimate_parasitics -placement
 foreach corner {SS FF} {
   read_spef -corner $corner $spef
@@ -158,17 +168,20 @@ if {$mode eq $flow_mode && $unrouted > 0} {
   global_route -congestion_report_file $build_dir/reports/${stage}_congestion.rpt -allow_congestion \
     -congestion_iterations 10
   detailed_route -output_drc $build_dir/reports/${stage}_drc.rpt -verbose 1
+}
+check_placement -verbose
+global_connect
+check_supplies
+write_db $build_dir/$stage.work.odb
 
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The routed round's timing, on the written database's own extraction.
+if {$mode eq $flow_mode && $unrouted > 0} {
   set spef $build_dir/$stage.spef
-  write_spef $spef
+  file delete $spef
+  extract_spef $build_dir/$stage.work.odb $spef $build_dir/logs/${stage}_routed_extract.log
   foreach corner {SS FF} {
     read_spef -corner $corner $spef
   }
   report_stage_timing ${stage}_routed spef
   report_check_types -max_slew -max_capacitance -violators -digits 1 > $build_dir/reports/${stage}_routed_electrical.txt
 }
-check_placement -verbose
-global_connect
-check_supplies
-write_db $build_dir/$stage.work.odb
