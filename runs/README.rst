@@ -317,15 +317,51 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      - 49
      - 57,735 after pass 0, 25,282, 25,765, 8,273, 5,895, 5,030, 4,426, 3,759 after pass 7
      - clock pins over 65 ps at SS on placement estimates: 5 (9 in run 27)
-   * - 29 the third pair's window held to 70% (`checker-run-26.rst`)
-     - as 28, rows of x 145-175, y 38-65 um at 70% (not committed)
-     - checker repair stage (detailed route begun)
-     - -245.5 global route before its repair, -128.8 after the second round (65 endpoints); 0.0 after the repair stage
-     - 0.0 after the repair stage
-     - 3,940 buffers at the tree, 212 in the hold stage, 411 and 30 at global route; -3.4 ps after the repair stage
+   * - 29 the third pair's window held to 70% (`checker-run-26.rst`, `checker-run-29.rst`)
+     - flow of 23ab44c (as 28, rows of x 145-175, y 38-65 um at 70%)
+     - checker detailed route, 6,286 s at eight threads
+     - -245.5 global route before its repair, -128.8 after the second round (65 endpoints); 0.0 after the repair stage; -69.6 extracted from the route (341 endpoints)
+     - 0.0 after the repair stage; -3.59 extracted from the route
+     - 3,940 buffers at the tree, 212 in the hold stage, 411 and 30 at global route; -3.4 ps after the repair stage, -22.0 ps extracted from the route
      - 36
-     -
+     - 0 after pass 12 (50,307 after pass 0, 86 after pass 7)
      - window's bins 31-36% at placement (46-56% in run 27)
+   * - 30 a global-route reserve over the window (`checker-run-29.rst`)
+     - run 29's hold-stage database, 15% more of M2, M4 and M6 kept free in x 145-175, y 38-65 um (not committed)
+     - checker repair stage
+     - -88.9 before the repair stage, -16.3 after it
+     - -0.11 after the repair stage
+     - +1.0 ps after the repair stage
+     - 481 (M6 234, M4 146, M2 97), nearly all in and under the window
+     - not run
+     - dropped: the window's demand is its own pins'
+   * - 31 the window at 55% over x 140-180, y 38-70 um
+     - as 29 with the wider limit (not committed)
+     - stopped in the clock-tree stage once run 29's route had cleared the window
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 32 the steps of `make signoff` on run 29's route (`checker-run-29.rst`)
+     - flow of 28324fd with the checker's ECO repair off (not committed), run 29's routed checker; the top's flow as committed
+     - both levels to GDS, hand-off views, `signoff run` at both levels, the project's checks
+     - checker -69.6 at final (no ECO repair); top: 0.0 in the flow, signoff's slack passes
+     - checker -3.59
+     - checker -22.0 ps at final; top +10.6 ps in the flow
+     - top 0
+     - checker 0, top 0 (detailed route); signoff's routing check at the top: 5,750 minimum-area markers on M2 and 1,463 more, from the ECO session's extraction
+     - utilization 59.12% at final; SLVT 4.15% (checker), 0% (top)
+   * - 32t run 32's top with the ECO sessions of 7628e3f
+     - the top's last ECO round and final again on run 32's databases
+     - top final
+     - 0.0
+     - 0.0
+     - +10.6 ps
+     - 0
+     - signoff's routing check passes at the top (5 of 5 items)
+     -
 
 Run 4's repair_timing table::
 

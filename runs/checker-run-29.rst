@@ -119,5 +119,83 @@ about what they spread over now (x 113 to 241 um), so a fence would not
 gather them. Not run. An earlier placement region for them made global
 placement diverge (checker-closure.rst).
 
-Not run on run 29 at this point: everything after the ECO stage is in
-the rows below as it lands.
+The ECO stage on run 29's route
+-------------------------------
+
+The partition's ECO stage (one round, functional mode) repaired on the
+route's extraction and was to route only the nets it changed. It failed
+twice:
+
+* With the global router's incremental mode opened ahead of the repair
+  (flow of 23ab44c), repair_setup stopped in its first pass::
+
+     [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+* With it opened after the repair, and each net without wires marked by
+  taking one pin off and back on, the repair ran (setup -69.6 -> +25.1 ps
+  on its estimates, hold -22.0 -> +12.0 ps with 5,366 hold buffers, 259
+  slew buffers, 6,174 instances new or changed, 12,322 nets without
+  wires), but the detailed router's first pass stood at 1,994,387
+  violations at 30%, and was stopped.
+
+Commit 28324fd routes every signal net again after the repair, as the
+top's rounds do. Its first run (33, same repair) reached 47,743
+violations after the first pass, 15,762 after the second and 14,432 after
+the third (50,307, 17,891 and 17,315 in run 29's own route); it was paused
+to give its cores to run 32 and had not finished at this commit. Its
+sessions are those of 28324fd, which still extract parasitics and then
+write the database (below), so its database is to be made again.
+
+Run 32: the steps of make signoff on run 29's route
+---------------------------------------------------
+
+Source: flow of 28324fd with the checker's ECO repair off (one line in
+flow/checker/eco.tcl, not committed), on run 29's routed checker (a copy
+of its build); the top's flow as committed, from synthesis. The steps of
+`make signoff` ran in order up to the sign-off command at the checker;
+the top's sign-off run and the project's checks ran beside it with the
+same commands, each with its own output folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - flow (checker final, top to GDS, views)
+     - passed, 2,101 s; top: route 0 violations, setup 0.0 ps and hold +10.6 ps in the flow
+   * - GDS stream case, hand-off views and their case
+     - passed (hand-off 682 s)
+   * - signoff at the checker
+     - lvs passes apart from its stale pending row; slack: setup -69.6 ps (173 endpoints), hold -22.0 ps at FF (253); electrical: 46 pins over 320 ps at SS (worst 372.7 ps); ir: 0.80% VDD_CHK, 0.81% VSS (at most 0.6%; 1.87% and 1.72% in run 16); routing: 17 of 21 rule items fail, 18,774 corner-spacing markers; drc: 5 of 8 items fail (V1.M2.EN.2 18,433, M3.S.6 3,395, M2.S.6 775); lock, placement, design, size, structure, grid, crossings, bench, equiv, coverage, power, parasitics, corners, macros, gatesim, rtl and mutants pass
+   * - signoff at the top
+     - 25 checks pass, slack among them (setup +25.6 ps at SS, hold +10.6 ps at FF), electrical, clocks (clock slew 42.5 ps), ir (0.24%), sdc; lvs passes apart from its stale pending row; routing fails (8 of 12 items: 5,750 minimum-area markers on M2, 7,171 in all); drc 6 of 9 items fail (17,574 markers); levels open; record fails against run 16's recorded figures
+   * - scan shift
+     - passes: six partition chains of 1,889 and 1,890 flops, the top's eight (12,423 scan flops)
+   * - clamps, SLVT share, utilization, four-state reset
+     - pass: 100 clamps; SLVT 4.15% (checker), 0% (top); 59.12% at final
+   * - four-state power cycle
+     - passes: 11,177 cycles, 200 with VDD_CHK off, 15 faults matched, no unknown at a top output or always-on state element
+   * - flat timing
+     - fails inside the checker: func -69.6 ps setup at SS, -16.0 ps hold at FF; boundary +39.2 and +30.4 ps; func_chk_off passes
+   * - clock slew
+     - fails: 246 of 18,418 tree pins over 65 ps at SS (worst 190.9 ps at the dummy load clkload370/A), 12 at FF, all in the checker
+
+The router's patches. signoff's routing check notes on the checker: "no
+wire has a patch: extract_parasitics drops them, so write the database
+and the DEF before it". The ECO sessions of 28324fd extract the round's
+parasitics in the session that then writes the database, so both levels'
+final databases lost the minimum-area patches that the detailed router
+had added, and the top's 5,750 minimum-area markers on M2 follow. Commit
+7628e3f extracts in a session of its own (flow/lib/extract.tcl) and writes
+a routed round's database before its timing report's extraction.
+
+Run 32t: run 32's top, its last ECO round and final again with the
+sessions of 7628e3f (the round routed every net again: 160 nets without
+wires): signoff's routing check passes, 5 of 5 items; setup 0.0 ps and
+hold +10.6 ps in the flow, as in run 32.
+
+Clock tree on the route. The worst clock pins in run 32 are a builder's
+dummy load (BUFx8) on a long wire, BUFx4 and BUFx6f subtree buffers of a
+few clock gates, and the registers under them (cfg_bank_wdata, task 61's
+entry). The subtree buffers were sized to 50 ps at SS on placement
+estimates (checker-run-26.rst); their routed wires are longer.

@@ -11,7 +11,7 @@ VDD. It is built in ASAP7 for 900 MHz with 13 SRAM macros.
 
 ![Routed top with the partition](runs/dungloe_final.png)
 
-The routed top of run 20 around run 16's routed checker partition (cell
+The routed top of run 32 around run 29's routed checker partition (cell
 outlines in blue, M7 in red): the always-on L on the west and south
 edges, the banks along the partition's north edge, the context store on
 its west, the eight queues in pairs along its south edge and the engine
@@ -22,50 +22,46 @@ runs/checker_final.png the partition alone.
 
 The RTL, the testbench, the flow from synthesis to GDS, the hand-off views
 and the project's own checks are in place at full size. The design is
-**not signed off**. The last routed checker is run 16's (flow of e948beb
-and 8f3d193, RTL of 78f2041), and the checker's routed and final figures
-below come from it. Since then the checker has gained a register ahead of
-the compare (81062a1), and the flow a designed clock tree with a 65 ps
-clock-path slew limit, SLVT for setup repair, port buffers, the queue grid,
-the router's reserve split by layer, density limits that global placement
-keeps at its 0.6 target, padded legalization, M5 straps every 5.4 um in the
-core, ECO repair with only the changed nets routed, two ECO rounds at the
-top, views with derated checks and a GDS streamed from the database.
+**not signed off**.
 
-The tree stage now moves every cell of a gated subtree onto one of its
-registers and sizes the subtree buffers from BUFx4 (run 27: the fullest
-bin's clock cells 45 -> 10 um2), and a repair stage of its own after global
-route repairs on the router's estimate (runs 26 and 28: 0.0 ps at global
-route after it). Run 27, with the tree stage of 7d20c38, routed to 2,153
-violations after eleven passes (run 24b: 3,227), 2,056 of them in one
-window above the third queue pair, where the task state's registers and
-read logic meet the crossbar's traffic; its route had not converged when
-these figures were taken, and no routed checker of the current flow exists
-yet. Run 20 took the top's flow to GDS on run 16's routed checker, and
-signoff's slack, electrical, clocks and sdc checks pass on it. The
-checker's figures of the current flow are runs 27 and 28
-(runs/checker-run-26.rst), and the top's are run 20's; `runs/README.rst`
-names the run behind each figure, and runs/signoff.csv holds the figures
-that `signoff run --record` wrote for run 16.
+The checker now routes: run 29 (flow of 23ab44c, RTL of 81062a1), with
+the rows above the third queue pair held to 70%, ended its detailed route
+with zero violations after pass 12 in 6,286 s at eight threads
+(runs/checker-run-29.rst; run 27 stood at 1,790 after pass 12). Extracted
+from that route the checker reads -69.6 ps setup at SS (341 endpoints)
+and -22.0 ps hold at FF. Run 32 took that route through final with the
+checker's ECO repair off, built the top on it, the hand-off views, and
+ran the steps of `make signoff` one after another on those databases (the
+sign-off command at both levels and the project's checks): the checker's
+lvs passes, the top passes slack, electrical, clocks, ir, lvs and 20
+more of signoff's checks, and both levels' routing and drc checks fail on
+markers that come from the flow dropping the detailed router's patches
+(the ECO session extracted parasitics and then wrote its database). Commit
+7628e3f moves every extraction of an ECO session into a session of its own;
+run 32's top with it passes signoff's routing check (run 32t). The
+checker's ECO stage now repairs and then routes every net again (routing
+only the changed nets failed twice on run 29, 28324fd); that run (33) was
+in its detailed route at this commit. `runs/README.rst` names the run
+behind each figure.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 900 MHz at SS, 5% OCV, 3% setup uncertainty | checker at global route after the repair stage: 0.0 ps (runs 26 and 28), -30.1 ps (run 27, 1 endpoint), -17.1 ps (run 25); after the global-route stage's own repair -68.0 to -126.5 ps (runs 25 to 28), against -418.2 ps before repair in run 16; checker routed -454.9 ps (run 16); top +17.1 ps in signoff's slack (run 20); flat -445.0 ps (run 16) | runs 16, 20, 25 to 28 |
-| hold | 8 ps at FF (14 ps inside the checker) | checker -80.3 ps routed (run 16); top +4.7 ps at FF in signoff's slack, every mode (run 20); flat -69.7 ps, -31.0 ps at the boundary (run 16); flat on run 20's top with run 16's checker: -67.6 ps inside the checker, +1.8 ps at the boundary at FF | runs 16, 20 |
-| clock tree | signoff's clocks check, clock-pin slew at most 60 ps at TT | checker, run 16: slew 276.3 ps at TT on 843 pins, port skew 82.2 ps (55.6); the designed tree on run 16's placement, before repair: 10 pins over 60 ps at TT (234 before); macros 37 to 47 ps ahead of the registers at FF (run 17); top passes signoff's clocks check, slew 44.1 ps at TT (run 20) | runs 16, 17, 20 |
+| clock | 900 MHz at SS, 5% OCV, 3% setup uncertainty | checker: 0.0 ps at global route after the repair stage (runs 26, 28, 29); -69.6 ps extracted from run 29's route (341 endpoints, ECO repair not yet run on it); top +25.6 ps in signoff's slack (run 32); flat -69.6 ps inside the checker, +39.2 ps at the boundary (run 32) | runs 29, 32 |
+| hold | 8 ps at FF (14 ps inside the checker) | checker -22.0 ps extracted from run 29's route; top +10.6 ps at FF in signoff's slack, every mode (run 32); flat -16.0 ps at FF inside the checker, +30.4 ps at the boundary (run 32) | runs 29, 32 |
+| clock tree | signoff's clocks check, clock-pin slew at most 60 ps at TT | the project's clock-slew script on run 32's final netlists and SPEF: 246 of 18,418 tree pins over the SDCs' 65 ps at SS in func (worst 190.9 ps at a builder's dummy load, clkload370/A, then subtree buffers and registers under a few gates), 12 at FF; run 16 had 1,220 at SS; top passes signoff's clocks check (clock_slew 42.5 ps, run 32) | run 32 |
 | fault latency | at most 9 cycles | 8 (bench_fault_latency_cycles) | bench, RTL of 81062a1 |
 | throughput | at least 995 records per 1,000 cycles per engine | 999 (3,996 for 4 engines) | bench run workload, RTL of 81062a1 |
-| instances | about 50,000 | 48,959 checker cells at synthesis (RTL of 81062a1); 75,029 + 6,715 standard cells at final in run 16 | runs 16, 17 |
-| utilization | 53% starting, both levels | 53.3% at synthesis (`make check-floorplan`), 61.5% at final (`make check-utilization`, reported only) | runs 11, 16 |
-| SLVT share | at most 25% | checker at global route 2.37% (run 17), 2.08% (run 19a); 0% at final in run 16, before SLVT was allowed | runs 16, 17, 19a |
+| instances | about 50,000 | 48,959 checker cells at synthesis (RTL of 81062a1); 63,112 + 6,792 standard cells at final without taps and fill (run 32, `make check-slvt`) | runs 17, 32 |
+| utilization | 53% starting, both levels | 53.3% at synthesis (`make check-floorplan`), 59.12% at final (`make check-utilization`, reported only) | runs 11, 32 |
+| SLVT share | at most 25% | checker 4.15% (2,617 of 63,112 cells), top 0% at final (`make check-slvt`) | run 32 |
 | die | 1.6:1, at most 43,687 um2 | 264.384 x 165.24 um | run 2 |
 | routing layers | signals on M1 to M7 | M2 to M7, checked by the floorplan script | run 2 |
-| global route overflow | none | checker 1,933 (run 16), 0 (run 21d), 73 (run 24b, spread placement), 60 (run 25), 49 (runs 27 and 28) after the first route; the incremental routes after repair print no figure; top 0 | runs 16 to 28 |
-| detailed route | no violation | checker 25,779 after three passes (bounded, run 16); 3,227 after eleven passes of run 24b; 2,153 after eleven passes of run 27, 2,056 of them above the third queue pair, not converged; top 0 | runs 16, 24, 27 |
+| global route overflow | none | checker 36 after the first route of run 29 (49 in runs 27 and 28, 1,933 in run 16), 6 of them above the third pair; the incremental routes after repair print no figure; top 0 | runs 16, 27 to 29, 32 |
+| detailed route | no violation | checker 0 after pass 12 of run 29 (6,286 s at eight threads); top 0 (run 32). signoff's routing check fails at both levels in run 32 on markers from the router's patches being dropped (checker 17 of 21 items, top 8 of 12 items, 5,750 minimum-area markers on M2 there); with 7628e3f's ECO sessions the top passes it (run 32t) | runs 29, 32, 32t |
 | static IR drop | 3% at 1.25x workload power (0.6% checker, 1.8% top in the limits) | checker 1.87% VDD_CHK, 1.72% VSS in signoff's ir (run 16); 0.51% and 0.46% with the queue grid now in the flow, on run 16's database with only the grid rebuilt (runs/checker-ir-grid.rst); with the core's M5 straps at 5.4 um and the banks' at 2.7 um, 0.35% and 0.45% in `make ir-checker`'s estimate on run 24b's placement (0.30% and 0.30% with the old grid on run 24a's), signoff's ir not run; top passes signoff's ir | runs 16, 24 |
-| unclamped checker outputs | none | 100 outputs, 100 clamps, on the final top (`make check-clamps`) | run 16 |
-| scan shift | every chain shifts | chains 0 to 5 of 1,928 to 1,929 flops, 6 of 930 and 7 of 156 pass on the final netlists (`make check-scan`, 12,659 scan flops) | run 16 |
-| four-state power cycle | clean on the final netlist | passes on the final netlists (11,177 cycles, a park and a loss of VDD_CHK, 15 faults matched, no unknown at any top output or always-on state element) | run 16 |
+| unclamped checker outputs | none | 100 outputs, 100 clamps, on the final top (`make check-clamps`) | run 32 |
+| scan shift | every chain shifts | partition: 6 chains of 1,889 to 1,890 flops (11,337); top: those six and chains 6 of 930 and 7 of 156 (12,423 scan flops), all pass on the final netlists (`make check-scan`) | run 32 |
+| four-state power cycle | clean on the final netlist | passes on the final netlists (11,177 cycles, 200 with VDD_CHK off, 15 faults matched, no unknown at any top output or always-on state element) | run 32 |
 | coverage | 90% lines and branches | checker 100% / 99.5%, top 96.5% / 95.9% (signoff's coverage check, RTL of 81062a1) | `make ci` at 619e77a, 5095984 and ce8ec6d |
 | mutants | 85% of 30, 70% of 20 control | checker 30 of 30, control 20 of 20; top 28 of 30, control 19 of 20, the three survivors without a port-visible difference (specification, Verification) | `make ci` at ce8ec6d |
 
@@ -133,13 +129,18 @@ Closed:
   with derated checks and the partition's mean latency, the top's offset
   aimed at that latency, and a GDS streamed from the database's own shapes
   with a check that fails on any missing shape.
+- The checker's detailed route: run 29 routes it to zero violations after
+  pass 12 (runs/checker-run-29.rst), with the rows above the third queue
+  pair held to 70% (design review row 36).
 - `make handoff`: every hand-off view of both levels, read back once on
-  run 16's databases (runs/handoff-views.rst).
-- A whole `signoff run` at both levels with `--record` on run 16
-  (runs/signoff.csv). Passing at both levels: lock, design, bench,
-  coverage, mutants, gatesim, equiv, rtl, size, placement, grid, macros,
-  crossings, power, parasitics, corners, sdc, constrained, exceptions.
-  Passing at the top only: routing, clocks, ir, goals.
+  run 16's databases (runs/handoff-views.rst), built again on run 32's.
+- A whole `signoff run` at both levels on run 32's databases (without
+  `--record`; runs/signoff.csv holds run 16's). Passing at both levels:
+  lock, design, bench, coverage, mutants, gatesim, equiv, rtl, size,
+  placement, grid, macros, structure, crossings, power, parasitics,
+  corners, lvs apart from its stale pending row. Passing at the top: also
+  slack, electrical, clocks, ir, sdc, constrained, exceptions and goals
+  (the checker's figures of these are in runs/checker-run-29.rst).
 - Own checks, each seen to fail on its case in tests/cases: scan shift
   through all eight chains, clamps, SLVT share, four-state reset, four-state
   power cycle, flat timing, clock-pin slew (now judged against the SDCs'
@@ -148,47 +149,33 @@ Closed:
   both levels and these checks.
 
 Open (each in signoff/pending or the runs table):
-- The checker's detailed route. With the gated subtrees spread and sized,
-  run 27's route fell from 56,481 violations after the first pass to
-  2,153 after eleven (run 24b: 57,264 and 3,227), and the windows above the
-  second and fourth queue pairs are clean, but 2,056 of them lie in one
-  window above the third pair (x 150-170, y 40-60 um), where the global
-  route's overflows also lie and the task state's registers and read logic
-  meet the crossbar's traffic (runs/checker-run-26.rst, design review row
-  36). Run 29 holds that window's rows to 70%; it was under way at this
-  commit and is not in the flow. No routed checker
-  of the current flow exists. Run 16's bounded route (25,779 violations)
-  is the last routed checker, so its drc, lvs and routing checks fail.
-- The checker's timing: 0.0 ps at global route after the repair stage in
-  runs 26 and 28 and -30.1 ps (1 endpoint) in run 27; -454.9 ps routed in
-  run 16. The ECO stage repairs the checker with its changed nets routed
-  alone, not yet run on a routed checker.
-- The checker's clock tree is not yet judged routed; run 16's fails the
-  clocks check and the clock-pin slew script.
-- The checker's static IR drop: 1.87% / 1.72% in run 16's signoff. The
-  queue grid now in the flow meets 0.6% on run 16's database with only the
-  grid rebuilt, and no run has routed it yet. signoff adds the limits'
-  macro_mw to each macro's Liberty power (a queue counts 6.98 mW where the
-  specification takes 2.0 mW).
-- At the top: drc, lvs (3 shorts, traced to the checker's route) and
-  levels wait on the checker; run 20's top passes slack, electrical,
-  clocks and sdc on run 16's checker.
-- Flat timing over both levels fails with the checker's misses
-  (func: setup -443.9 ps at SS and hold -67.6 ps at FF inside the checker,
-  on run 20's top with run 16's checker); at the boundary it passes, +68.3
-  ps setup and +1.8 ps hold at FF against -31.0 ps in run 16. The
-  clock-slew script fails on run 16's checker tree (1,220 pins over 65 ps
-  at SS) and on one top pin (wire686/A, 80.4 ps at SS); the top's clock
-  script now cuts that root wire along the strips (on run 20's placement
-  its worst clock pin went from 72.7 to 57.2 ps at SS), not yet routed.
+- The checker's ECO stage on a routed checker. Routing only its changed
+  nets failed twice on run 29 (GRT-0703 in repair_setup; 1,994,387
+  violations at 30% of the first pass); the stage now routes every net
+  again after its repair (28324fd), as the top's does. Its first run
+  (33, on run 29: setup -69.6 -> +25.1 ps and hold -22.0 -> +12.0 ps on
+  its estimates, 5,366 hold buffers) was in its detailed route at this
+  commit, with the flow of 28324fd, whose sessions still dropped the
+  router's patches, so its database is to be made again.
+- signoff's routing and drc checks at both levels: run 32's databases
+  lost the router's patches in the ECO sessions (signoff: "no wire has a
+  patch"). Fixed in 7628e3f: run 32's top then passes the routing check
+  (run 32t); the checker's and both drc checks are not yet run on it.
+- The checker's timing and clock tree on its route: -69.6 ps setup and
+  -22.0 ps hold before the ECO stage; 246 clock pins over 65 ps at SS in
+  the project's clock-slew script (worst 190.9 ps at a builder's dummy
+  load), the subtree buffers having been sized on placement estimates.
+- Flat timing over both levels fails inside the checker only (run 32:
+  func -69.6 ps setup at SS and -16.0 ps hold at FF, the boundary +39.2
+  and +30.4 ps); func_chk_off passes.
+- The checker's static IR drop under signoff's ir is not yet judged on a
+  routed run of the current grid (1.87% / 1.72% in run 16).
+- The top's levels check waits on a passing run of the checker.
 - Records of a task still queued on its old core after a migration are not
   ordered (specification, section Open limitations).
-- CI on a clean clone with an empty HOME, at low priority beside the
-  checker runs: 23 minutes at ce8ec6d (7 passed), 23 minutes at aa76b56
-  and 28 minutes at 4e12a6d (9 passed each, the function checks split in
-  two parts a level), above its 20-minute aim. The critical path is now the
-  partition's placement (863 and 1,096 s in those two runs) and the early
-  check on it (263 and 350 s).
+- CI on a clean clone with an empty HOME: 23ab44c, 9 passed in 1,708 s,
+  beside the checker's runs; above its 20-minute aim, with the partition's
+  placement and the early check on it as the critical path.
 
 ## Tools
 
