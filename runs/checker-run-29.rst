@@ -152,9 +152,10 @@ Run 32: the steps of make signoff on run 29's route
 Source: flow of 28324fd with the checker's ECO repair off (one line in
 flow/checker/eco.tcl, not committed), on run 29's routed checker (a copy
 of its build); the top's flow as committed, from synthesis. The steps of
-`make signoff` ran in order up to the sign-off command at the checker;
-the top's sign-off run and the project's checks ran beside it with the
-same commands, each with its own output folder.
+`make signoff` ran in order up to the sign-off command at the checker,
+and `make signoff` was then stopped; the top's sign-off run and the
+project's checks ran beside it with the same commands, each with its own
+output folder.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +167,7 @@ same commands, each with its own output folder.
    * - GDS stream case, hand-off views and their case
      - passed (hand-off 682 s)
    * - signoff at the checker
-     - lvs passes apart from its stale pending row; slack: setup -69.6 ps (173 endpoints), hold -22.0 ps at FF (253); electrical: 46 pins over 320 ps at SS (worst 372.7 ps); ir: 0.80% VDD_CHK, 0.81% VSS (at most 0.6%; 1.87% and 1.72% in run 16); routing: 17 of 21 rule items fail, 18,774 corner-spacing markers; drc: 5 of 8 items fail (V1.M2.EN.2 18,433, M3.S.6 3,395, M2.S.6 775); lock, placement, design, size, structure, grid, crossings, bench, equiv, coverage, power, parasitics, corners, macros, gatesim, rtl and mutants pass
+     - lvs passes apart from its stale pending row; slack: setup -69.6 ps (173 endpoints), hold -22.0 ps at FF (253); electrical: 46 pins over 320 ps at SS (worst 372.7 ps); ir: 0.80% VDD_CHK, 0.81% VSS (at most 0.6%; 1.87% and 1.72% in run 16); routing: 17 of 21 rule items fail, 18,774 corner-spacing markers; drc: 5 of 8 items fail (V1.M2.EN.2 18,433, M3.S.6 3,395, M2.S.6 775); clocks: clock-pin slew 130.6 ps at TT on 10 of 11,337 pins, port skew 83.0 ps at SS (16 of 1,029 port registers over 55.6 ps); lock, placement, design, size, structure, grid, crossings, bench, equiv, coverage, power, parasitics, corners, macros, gatesim, rtl, mutants, exceptions, constrained and sdc pass (20 in all, 4,047 s at six jobs); record fails against run 16's figures
    * - signoff at the top
      - 25 checks pass, slack among them (setup +25.6 ps at SS, hold +10.6 ps at FF), electrical, clocks (clock slew 42.5 ps), ir (0.24%), sdc; lvs passes apart from its stale pending row; routing fails (8 of 12 items: 5,750 minimum-area markers on M2, 7,171 in all); drc 6 of 9 items fail (17,574 markers); levels open; record fails against run 16's recorded figures
    * - scan shift

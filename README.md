@@ -48,7 +48,7 @@ behind each figure.
 |---|---|---|---|
 | clock | 900 MHz at SS, 5% OCV, 3% setup uncertainty | checker: 0.0 ps at global route after the repair stage (runs 26, 28, 29); -69.6 ps extracted from run 29's route (341 endpoints, ECO repair not yet run on it); top +25.6 ps in signoff's slack (run 32); flat -69.6 ps inside the checker, +39.2 ps at the boundary (run 32) | runs 29, 32 |
 | hold | 8 ps at FF (14 ps inside the checker) | checker -22.0 ps extracted from run 29's route; top +10.6 ps at FF in signoff's slack, every mode (run 32); flat -16.0 ps at FF inside the checker, +30.4 ps at the boundary (run 32) | runs 29, 32 |
-| clock tree | signoff's clocks check, clock-pin slew at most 60 ps at TT | the project's clock-slew script on run 32's final netlists and SPEF: 246 of 18,418 tree pins over the SDCs' 65 ps at SS in func (worst 190.9 ps at a builder's dummy load, clkload370/A, then subtree buffers and registers under a few gates), 12 at FF; run 16 had 1,220 at SS; top passes signoff's clocks check (clock_slew 42.5 ps, run 32) | run 32 |
+| clock tree | signoff's clocks check, clock-pin slew at most 60 ps at TT | checker in signoff's clocks check (run 32): clock-pin slew 130.6 ps at TT on 10 of 11,337 pins over 60 ps, port skew 83.0 ps at SS (16 of 1,029 port registers over 55.6 ps), against 276.3 ps on 843 pins and 82.2 ps in run 16; the project's clock-slew script on run 32's final netlists and SPEF: 246 of 18,418 tree pins over the SDCs' 65 ps at SS in func (worst 190.9 ps at a builder's dummy load, clkload370/A, then subtree buffers and registers under a few gates), 12 at FF; run 16 had 1,220 at SS; top passes signoff's clocks check (clock_slew 42.5 ps, run 32) | run 32 |
 | fault latency | at most 9 cycles | 8 (bench_fault_latency_cycles) | bench, RTL of 81062a1 |
 | throughput | at least 995 records per 1,000 cycles per engine | 999 (3,996 for 4 engines) | bench run workload, RTL of 81062a1 |
 | instances | about 50,000 | 48,959 checker cells at synthesis (RTL of 81062a1); 63,112 + 6,792 standard cells at final without taps and fill (run 32, `make check-slvt`) | runs 17, 32 |
@@ -138,9 +138,11 @@ Closed:
   `--record`; runs/signoff.csv holds run 16's). Passing at both levels:
   lock, design, bench, coverage, mutants, gatesim, equiv, rtl, size,
   placement, grid, macros, structure, crossings, power, parasitics,
-  corners, lvs apart from its stale pending row. Passing at the top: also
-  slack, electrical, clocks, ir, sdc, constrained, exceptions and goals
-  (the checker's figures of these are in runs/checker-run-29.rst).
+  corners, sdc, constrained, exceptions, and lvs apart from its stale
+  pending row. Passing at the top: also slack, electrical, clocks, ir and
+  goals (the checker's figures of these are in runs/checker-run-29.rst).
+  The record check fails at both levels against run 16's recorded
+  figures.
 - Own checks, each seen to fail on its case in tests/cases: scan shift
   through all eight chains, clamps, SLVT share, four-state reset, four-state
   power cycle, flat timing, clock-pin slew (now judged against the SDCs'
