@@ -58,7 +58,7 @@ behind each figure.
 | routing layers | signals on M1 to M7 | M2 to M7, checked by the floorplan script | run 2 |
 | global route overflow | none | checker 36 after the first route of run 29 (49 in runs 27 and 28, 1,933 in run 16), 6 of them above the third pair; the incremental routes after repair print no figure; top 0 | runs 16, 27 to 29, 32 |
 | detailed route | no violation | checker 0 after pass 12 of run 29 (6,286 s at eight threads); top 0 (run 32). signoff's routing check fails at both levels in run 32 on markers from the router's patches being dropped (checker 17 of 21 items, top 8 of 12 items, 5,750 minimum-area markers on M2 there); with 7628e3f's ECO sessions the top passes it (run 32t) | runs 29, 32, 32t |
-| static IR drop | 3% at 1.25x workload power (0.6% checker, 1.8% top in the limits) | checker 1.87% VDD_CHK, 1.72% VSS in signoff's ir (run 16); 0.51% and 0.46% with the queue grid now in the flow, on run 16's database with only the grid rebuilt (runs/checker-ir-grid.rst); with the core's M5 straps at 5.4 um and the banks' at 2.7 um, 0.35% and 0.45% in `make ir-checker`'s estimate on run 24b's placement (0.30% and 0.30% with the old grid on run 24a's), signoff's ir not run; top passes signoff's ir | runs 16, 24 |
+| static IR drop | 3% at 1.25x workload power (0.6% checker, 1.8% top in the limits) | signoff's ir at the workload's power, run 32: checker 0.80% VDD_CHK and 0.81% VSS (1.87% and 1.72% in run 16), top 0.24%; the per-rail sums at 1.25x below are still run 16's | runs 16, 32 |
 | unclamped checker outputs | none | 100 outputs, 100 clamps, on the final top (`make check-clamps`) | run 32 |
 | scan shift | every chain shifts | partition: 6 chains of 1,889 to 1,890 flops (11,337); top: those six and chains 6 of 930 and 7 of 156 (12,423 scan flops), all pass on the final netlists (`make check-scan`) | run 32 |
 | four-state power cycle | clean on the final netlist | passes on the final netlists (11,177 cycles, 200 with VDD_CHK off, 15 faults matched, no unknown at any top output or always-on state element) | run 32 |
@@ -82,6 +82,13 @@ the flow (rebuilt on run 16's database only).
 | VDD | none | 0.53% (signoff 0.24% at 1x) | 0.53% | 0.53% |
 | VDD_CHK | 2.33% | 0.78% | 3.11% | 1.41% |
 | VSS | 2.15% | 1.40% | 3.55% | 1.98% |
+
+Run 32's checker, with the queue grid routed (signoff's ir 0.80% on
+VDD_CHK and 0.81% on VSS at the workload's power), scales to 1.00% and
+1.01% at 1.25 times; with run 16's top estimates above, the sums are 1.78%
+on VDD_CHK and 2.41% on VSS, within 3%. The top's estimate has not been
+made again on run 32, and the checker's own 0.6% is still missed (pending
+row checker:ir).
 
 signoff counts each macro at its Liberty power plus the limits' macro_mw
 (95.8 mW of macros at the checker), while the flow's estimate takes the
@@ -170,8 +177,10 @@ Open (each in signoff/pending or the runs table):
 - Flat timing over both levels fails inside the checker only (run 32:
   func -69.6 ps setup at SS and -16.0 ps hold at FF, the boundary +39.2
   and +30.4 ps); func_chk_off passes.
-- The checker's static IR drop under signoff's ir is not yet judged on a
-  routed run of the current grid (1.87% / 1.72% in run 16).
+- The checker's static IR drop: 0.80% on VDD_CHK and 0.81% on VSS in
+  signoff's ir on run 32 (at most 0.6%; 1.87% and 1.72% in run 16), worst
+  at a register-tree buffer and a macro clock buffer; the per-rail sums at
+  1.25x are not yet redone on it.
 - The top's levels check waits on a passing run of the checker.
 - Records of a task still queued on its old core after a migration are not
   ordered (specification, section Open limitations).
