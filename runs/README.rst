@@ -353,6 +353,15 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      - top 0
      - checker 0, top 0 (detailed route); signoff's routing check at the top: 5,750 minimum-area markers on M2 and 1,463 more, from the ECO session's extraction
      - utilization 59.12% at final; SLVT 4.15% (checker), 0% (top)
+   * - 32u run 29's checker with the ECO sessions of 7628e3f
+     - run 29's route through the ECO session (repair off) and final again
+     - checker final
+     - -69.6
+     - -3.59
+     - -22.0 ps
+     - 36
+     - signoff's routing check passes every rule item (5 of 6 items; the sixth is the pending row's, with nothing left under it)
+     -
    * - 32t run 32's top with the ECO sessions of 7628e3f
      - the top's last ECO round and final again on run 32's databases
      - top final

@@ -195,6 +195,11 @@ sessions of 7628e3f (the round routed every net again: 160 nets without
 wires): signoff's routing check passes, 5 of 5 items; setup 0.0 ps and
 hold +10.6 ps in the flow, as in run 32.
 
+Run 32u: run 29's checker through the ECO session (repair off) and final
+again with the sessions of 7628e3f: signoff's routing check passes every
+rule item in 581 s (its one failing item is the pending row
+checker:routing, which has nothing left under it); 1,104,300 um of wire.
+
 Clock tree on the route. The worst clock pins in run 32 are a builder's
 dummy load (BUFx8) on a long wire, BUFx4 and BUFx6f subtree buffers of a
 few clock gates, and the registers under them (cfg_bank_wdata, task 61's

@@ -57,7 +57,7 @@ behind each figure.
 | die | 1.6:1, at most 43,687 um2 | 264.384 x 165.24 um | run 2 |
 | routing layers | signals on M1 to M7 | M2 to M7, checked by the floorplan script | run 2 |
 | global route overflow | none | checker 36 after the first route of run 29 (49 in runs 27 and 28, 1,933 in run 16), 6 of them above the third pair; the incremental routes after repair print no figure; top 0 | runs 16, 27 to 29, 32 |
-| detailed route | no violation | checker 0 after pass 12 of run 29 (6,286 s at eight threads); top 0 (run 32). signoff's routing check fails at both levels in run 32 on markers from the router's patches being dropped (checker 17 of 21 items, top 8 of 12 items, 5,750 minimum-area markers on M2 there); with 7628e3f's ECO sessions the top passes it (run 32t) | runs 29, 32, 32t |
+| detailed route | no violation | checker 0 after pass 12 of run 29 (6,286 s at eight threads); top 0 (run 32). signoff's routing check fails at both levels in run 32 on markers from the router's patches being dropped (checker 17 of 21 items, top 8 of 12 items, 5,750 minimum-area markers on M2 there); with 7628e3f's ECO sessions both pass it (runs 32t and 32u, the checker with its ECO repair off) | runs 29, 32, 32t |
 | static IR drop | 3% at 1.25x workload power (0.6% checker, 1.8% top in the limits) | signoff's ir at the workload's power, run 32: checker 0.80% VDD_CHK and 0.81% VSS (1.87% and 1.72% in run 16), top 0.24%; the per-rail sums at 1.25x below are still run 16's | runs 16, 32 |
 | unclamped checker outputs | none | 100 outputs, 100 clamps, on the final top (`make check-clamps`) | run 32 |
 | scan shift | every chain shifts | partition: 6 chains of 1,889 to 1,890 flops (11,337); top: those six and chains 6 of 930 and 7 of 156 (12,423 scan flops), all pass on the final netlists (`make check-scan`) | run 32 |
@@ -168,8 +168,9 @@ Open (each in signoff/pending or the runs table):
   router's patches, so its database is to be made again.
 - signoff's routing and drc checks at both levels: run 32's databases
   lost the router's patches in the ECO sessions (signoff: "no wire has a
-  patch"). Fixed in 7628e3f: run 32's top then passes the routing check
-  (run 32t); the checker's and both drc checks are not yet run on it.
+  patch"). Fixed in 7628e3f: run 32's top and run 29's checker (ECO
+  repair off) then pass the routing check (runs 32t and 32u); the drc
+  checks are not yet run on such databases.
 - The checker's timing and clock tree on its route: -69.6 ps setup and
   -22.0 ps hold before the ECO stage; 246 clock pins over 65 ps at SS in
   the project's clock-slew script (worst 190.9 ps at a builder's dummy
