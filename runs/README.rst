@@ -344,6 +344,15 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      -
      -
      -
+   * - 33 the checker's ECO stage of 28324fd on run 29's route (`checker-run-29.rst`)
+     - flow of 28324fd: repair on the route's extraction, then every net routed again
+     - checker ECO round routed (database not written: the script was edited while it ran)
+     - +25.1 on the repair's estimates; -154.3 extracted from the new route (261 endpoints)
+     - -7.06 extracted from the new route
+     - 5,366 hold buffers (+12.0 ps on estimates); -51.0 ps extracted from the new route
+     -
+     - 0 after pass 9 (47,743 after pass 0)
+     - 270 pins over the slew and capacitance limits after the new route
    * - 32 the steps of `make signoff` on run 29's route (`checker-run-29.rst`)
      - flow of 28324fd with the checker's ECO repair off (not committed), run 29's routed checker; the top's flow as committed
      - both levels to GDS, hand-off views, `signoff run` at both levels, the project's checks

@@ -139,12 +139,22 @@ twice:
   violations at 30%, and was stopped.
 
 Commit 28324fd routes every signal net again after the repair, as the
-top's rounds do. Its first run (33, same repair) reached 47,743
-violations after the first pass, 15,762 after the second and 14,432 after
-the third (50,307, 17,891 and 17,315 in run 29's own route); it was paused
-to give its cores to run 32 and had not finished at this commit. Its
-sessions are those of 28324fd, which still extract parasitics and then
-write the database (below), so its database is to be made again.
+top's rounds do. Its first run (33, same repair, eight threads, paused for
+about half an hour to give its cores to run 32) routed to zero violations
+after pass 9 (47,743, 15,762, 14,432, 882, 99, 55, 39, 39, 1, 0; 2 h 9 min
+elapsed; 1,124,126 um of wire). Extracted from that route, the round's
+timing was worse than before the ECO stage: setup -154.3 ps at SS (261
+endpoints, TNS -7.06 ns), worst into the banks' address inputs and from
+cfg_addr; hold -51.0 ps at FF; 270 pins over the slew and capacitance
+limits (worst 600.1 ps at a clock gate's enable). The global route of the
+round is a plain one (no critical-net priority, not resistance-aware, on
+the repair's placement estimates), so the nets that the first route had
+kept short came out longer. The session then stopped before writing its
+database: its script had been edited on disk while it ran (7628e3f), and
+OpenROAD reads a script command by command, so it read a command from the
+new file's middle (invalid command name "-output_drc"). Its figures stand
+in the log; the database was not written. A flow script is not to be
+edited while a stage that runs it is under way.
 
 Run 32: the steps of make signoff on run 29's route
 ---------------------------------------------------

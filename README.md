@@ -162,10 +162,12 @@ Open (each in signoff/pending or the runs table):
   nets failed twice on run 29 (GRT-0703 in repair_setup; 1,994,387
   violations at 30% of the first pass); the stage now routes every net
   again after its repair (28324fd), as the top's does. Its first run
-  (33, on run 29: setup -69.6 -> +25.1 ps and hold -22.0 -> +12.0 ps on
-  its estimates, 5,366 hold buffers) was in its detailed route at this
-  commit, with the flow of 28324fd, whose sessions still dropped the
-  router's patches, so its database is to be made again.
+  (33) repaired run 29 to +25.1 ps setup and +12.0 ps hold on its
+  estimates (5,366 hold buffers) and routed to zero violations after
+  pass 9, but extracted from the new route it read -154.3 ps setup, -51.0
+  ps hold and 270 slew and capacitance pins: the round's plain global
+  route undid the first route's priorities. Its database was not written
+  (runs/checker-run-29.rst). The stage needs another form.
 - signoff's routing and drc checks at both levels: run 32's databases
   lost the router's patches in the ECO sessions (signoff: "no wire has a
   patch"). Fixed in 7628e3f: run 32's top and run 29's checker (ECO
