@@ -198,7 +198,7 @@ CHECKER_CORNER_VIEWS := $(BUILD)/checker/checker_FF.lib $(BUILD)/checker/checker
 # round writes 6_eco.odb. In a round each test mode repairs its own hold in
 # a session of its own, as in the hold stage, and the functional mode comes
 # last. The partition takes one round in the functional mode alone, with
-# setup and hold repair on (flow/lib/eco.tcl).
+# its repair off for now (flow/checker/eco.tcl).
 ECO_ROUNDS_checker := 1
 ECO_ROUNDS_dungloe := 2
 ECO_MODES_checker :=

@@ -167,7 +167,8 @@ Open (each in signoff/pending or the runs table):
   pass 9, but extracted from the new route it read -154.3 ps setup, -51.0
   ps hold and 270 slew and capacitance pins: the round's plain global
   route undid the first route's priorities. Its database was not written
-  (runs/checker-run-29.rst). The stage needs another form.
+  (runs/checker-run-29.rst). The stage runs with its repair off for now
+  (as in runs 32 and 32u), and needs another form.
 - signoff's routing and drc checks at both levels: run 32's databases
   lost the router's patches in the ECO sessions (signoff: "no wire has a
   patch"). Fixed in 7628e3f: run 32's top and run 29's checker (ECO
