@@ -369,7 +369,7 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      - -3.59
      - -22.0 ps
      - 36
-     - signoff's routing check passes every rule item (5 of 6 items; the sixth is the pending row's, with nothing left under it)
+     - signoff's routing check passes every rule item (5 of 6 items; the sixth is the pending row's, with nothing left under it); signoff's drc passes likewise (3 of 4 items, 89 of 442 windows)
      -
    * - 32t run 32's top with the ECO sessions of 7628e3f
      - the top's last ECO round and final again on run 32's databases

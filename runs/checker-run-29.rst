@@ -209,6 +209,10 @@ Run 32u: run 29's checker through the ECO session (repair off) and final
 again with the sessions of 7628e3f: signoff's routing check passes every
 rule item in 581 s (its one failing item is the pending row
 checker:routing, which has nothing left under it); 1,104,300 um of wire.
+signoff's drc check on the same database, streamed again, passes too (1,176
+s; 89 of 442 windows; its one failing item is the pending row
+checker:drc). Both rows are gone from signoff/pending, since the flow
+now runs the partition's ECO round with its repair off, as here.
 
 Clock tree on the route. The worst clock pins in run 32 are a builder's
 dummy load (BUFx8) on a long wire, BUFx4 and BUFx6f subtree buffers of a

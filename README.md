@@ -57,7 +57,7 @@ behind each figure.
 | die | 1.6:1, at most 43,687 um2 | 264.384 x 165.24 um | run 2 |
 | routing layers | signals on M1 to M7 | M2 to M7, checked by the floorplan script | run 2 |
 | global route overflow | none | checker 36 after the first route of run 29 (49 in runs 27 and 28, 1,933 in run 16), 6 of them above the third pair; the incremental routes after repair print no figure; top 0 | runs 16, 27 to 29, 32 |
-| detailed route | no violation | checker 0 after pass 12 of run 29 (6,286 s at eight threads); top 0 (run 32). signoff's routing check fails at both levels in run 32 on markers from the router's patches being dropped (checker 17 of 21 items, top 8 of 12 items, 5,750 minimum-area markers on M2 there); with 7628e3f's ECO sessions both pass it (runs 32t and 32u, the checker with its ECO repair off) | runs 29, 32, 32t |
+| detailed route | no violation | checker 0 after pass 12 of run 29 (6,286 s at eight threads); top 0 (run 32). signoff's routing check fails at both levels in run 32 on markers from the router's patches being dropped (checker 17 of 21 items, top 8 of 12 items, 5,750 minimum-area markers on M2 there); with 7628e3f's ECO sessions both pass it (runs 32t and 32u, the checker with its ECO repair off), and the checker passes signoff's drc (run 32u) | runs 29, 32, 32t |
 | static IR drop | 3% at 1.25x workload power (0.6% checker, 1.8% top in the limits) | signoff's ir at the workload's power, run 32: checker 0.80% VDD_CHK and 0.81% VSS (1.87% and 1.72% in run 16), top 0.24%; the per-rail sums at 1.25x below are still run 16's | runs 16, 32 |
 | unclamped checker outputs | none | 100 outputs, 100 clamps, on the final top (`make check-clamps`) | run 32 |
 | scan shift | every chain shifts | partition: 6 chains of 1,889 to 1,890 flops (11,337); top: those six and chains 6 of 930 and 7 of 156 (12,423 scan flops), all pass on the final netlists (`make check-scan`) | run 32 |
@@ -169,11 +169,12 @@ Open (each in signoff/pending or the runs table):
   route undid the first route's priorities. Its database was not written
   (runs/checker-run-29.rst). The stage runs with its repair off for now
   (as in runs 32 and 32u), and needs another form.
-- signoff's routing and drc checks at both levels: run 32's databases
-  lost the router's patches in the ECO sessions (signoff: "no wire has a
-  patch"). Fixed in 7628e3f: run 32's top and run 29's checker (ECO
-  repair off) then pass the routing check (runs 32t and 32u); the drc
-  checks are not yet run on such databases.
+- signoff's routing and drc checks: run 32's databases lost the router's
+  patches in the ECO sessions (signoff: "no wire has a patch"). Fixed in
+  7628e3f: run 29's checker (ECO repair off) then passes signoff's routing
+  and drc checks (run 32u) and run 32's top the routing check (run 32t);
+  the top's drc is not yet run on such a database (run 32: 17,574
+  markers).
 - The checker's timing and clock tree on its route: -69.6 ps setup and
   -22.0 ps hold before the ECO stage; 246 clock pins over 65 ps at SS in
   the project's clock-slew script (worst 190.9 ps at a builder's dummy
@@ -189,8 +190,9 @@ Open (each in signoff/pending or the runs table):
 - Records of a task still queued on its old core after a migration are not
   ordered (specification, section Open limitations).
 - CI on a clean clone with an empty HOME: 23ab44c, 9 passed in 1,708 s,
-  beside the checker's runs; above its 20-minute aim, with the partition's
-  placement and the early check on it as the critical path.
+  and 79397b7, 9 passed in 1,536 s, both beside the checker's runs; above
+  its 20-minute aim, with the partition's placement and the early check
+  on it as the critical path.
 
 ## Tools
 
