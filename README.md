@@ -38,11 +38,15 @@ more of signoff's checks, and both levels' routing and drc checks fail on
 markers that come from the flow dropping the detailed router's patches
 (the ECO session extracted parasitics and then wrote its database). Commit
 7628e3f moves every extraction of an ECO session into a session of its own;
-run 32's top with it passes signoff's routing check (run 32t). The
-checker's ECO stage now repairs and then routes every net again (routing
-only the changed nets failed twice on run 29, 28324fd); that run (33) was
-in its detailed route at this commit. `runs/README.rst` names the run
-behind each figure.
+with it run 32's top passes signoff's routing check (run 32t), and run
+29's checker passes signoff's routing and drc checks (run 32u). No way of
+repairing the routed checker has held yet: routing only the ECO's changed
+nets failed twice, and routing every net again (run 33) came out at
+-154.3 ps setup and -51.0 ps hold, so the partition's ECO round runs with
+its repair off (6657ff9) and the checker keeps run 29's timing. The
+figures here are those of runs 29 to 33 on the flow of 23ab44c to
+6657ff9 (the head of main changes only documents and pending rows since);
+`runs/README.rst` names the run behind each figure.
 
 | target | requirement | measured | run |
 |---|---|---|---|
