@@ -214,6 +214,13 @@ s; 89 of 442 windows; its one failing item is the pending row
 checker:drc). Both rows are gone from signoff/pending, since the flow
 now runs the partition's ECO round with its repair off, as here.
 
+The top's drc on run 32t's top, streamed around run 32u's checker GDS
+(1,638 s, 92 of 459 windows): only M4.W.3 fails ("M4 vertical width may
+not be an even integer multiple of its minimum width"), 459 markers, all
+at y 24.58 um from x 56 um on, inside the partition's outline, where the
+partition's own drc passes; not yet traced (run 32: 6 of 9 items failed
+with 17,574 markers).
+
 Clock tree on the route. The worst clock pins in run 32 are a builder's
 dummy load (BUFx8) on a long wire, BUFx4 and BUFx6f subtree buffers of a
 few clock gates, and the registers under them (cfg_bank_wdata, task 61's

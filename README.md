@@ -177,8 +177,9 @@ Open (each in signoff/pending or the runs table):
   patches in the ECO sessions (signoff: "no wire has a patch"). Fixed in
   7628e3f: run 29's checker (ECO repair off) then passes signoff's routing
   and drc checks (run 32u) and run 32's top the routing check (run 32t);
-  the top's drc is not yet run on such a database (run 32: 17,574
-  markers).
+  the top's drc on such a database (run 32t's top around run 32u's
+  checker) fails only M4.W.3, 459 markers along y 24.58 um inside the
+  partition's outline, not yet traced (run 32: 17,574 markers).
 - The checker's timing and clock tree on its route: -69.6 ps setup and
   -22.0 ps hold before the ECO stage; 246 clock pins over 65 ps at SS in
   the project's clock-slew script (worst 190.9 ps at a builder's dummy
