@@ -374,3 +374,19 @@ recorded in the runs table.
        (runs/checker-run-26.rst); run 29 (runs/checker-run-29.rst): zero
        violations after pass 12 (1,790 in run 27), 86 after pass 7
        (2,993)
+   * - 37
+     - Each queue's M4 supply rails are 96 nm high, and pdngen joins them
+       to the queue grid's 0.312 um M5 straps with five V4 cuts, whose M4
+       pad is 0.312 x 0.096 um. In the top's GDS the queues are empty
+       cells, so each pad stands alone and breaks M4.W.3, while the
+       partition's own drc sees the queues' pins around the pads.
+     - moderate
+     - The queue grid's M4 to M5 connections take two cuts
+       (add_pdn_connect -max_columns 2), the 0.104 x 0.024 um pad of the
+       banks' vias.
+     - run 32t's top drc: 459 markers, each on the pad of one of the
+       1,480 five-cut arrays (geometry read from the markers and the
+       merged GDS); the new floorplan has no five- or four-cut V4 array
+       (29,742 two-cut vias); the flow's drop estimate on a placement of
+       it reads 0.52% / 0.50% against 0.47% / 0.48% for run 29's; a
+       routed run and the top's drc planned

@@ -235,7 +235,12 @@ foreach queue $queues {
   add_pdn_stripe -grid queue$index -layer M5 -width 0.312 -spacing [expr {$strap_step - 0.312}] -pitch 1.5 \
     -offset [expr {fmod(min($vss, $vdd) - $left, 1.5)}] -starts_with [expr {$vss < $vdd ? "GROUND" : "POWER"}]
   add_pdn_stripe -grid queue$index -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.364
-  add_pdn_connect -grid queue$index -layers {M4 M5}
+  # A queue's M4 rails are 96 nm high, and a full array of five cuts under
+  # a 0.312 um strap leaves an M4 pad of 0.312 x 0.096 um. Where the
+  # macro's own pin is not drawn, as in the top's GDS, that pad breaks
+  # M4.W.3 (run 32t, 459 markers over the queues). Two cuts leave the
+  # 0.104 x 0.024 um pad of the banks' vias.
+  add_pdn_connect -grid queue$index -layers {M4 M5} -max_columns 2
   add_pdn_connect -grid queue$index -layers {M5 M6}
   add_pdn_connect -grid queue$index -layers {M6 M7} -cut_pitch {0.078 0.078}
   incr index
