@@ -118,7 +118,7 @@ $(BUILD)/$(1)/5_grt.odb: $(BUILD)/$(1)/stamps/grt.sha
 	@sed -n '/Final congestion report/,/^Total /p' $(BUILD)/$(1)/logs/5_grt.log > $(BUILD)/$(1)/reports/5_grt_overflow.txt
 
 $(BUILD)/$(1)/stamps/repair.sha: $(BUILD)/$(1)/5_grt.odb FORCE
-	$$(call stamp,$(1),repair,$(BUILD)/$(1)/5_grt.odb $(FLOW_COMMON) flow/lib/repair.tcl flow/$(1)/setup.tcl \
+	$$(call stamp,$(1),repair,$(BUILD)/$(1)/5_grt.odb $(FLOW_COMMON) flow/lib/repair.tcl $(wildcard flow/$(1)/repair.tcl) flow/$(1)/setup.tcl \
 	  constraints/$(1)/func.sdc)
 
 $(BUILD)/$(1)/5_repair.odb: $(BUILD)/$(1)/stamps/repair.sha
