@@ -390,3 +390,19 @@ recorded in the runs table.
        (29,742 two-cut vias); the flow's drop estimate on a placement of
        it reads 0.52% / 0.50% against 0.47% / 0.48% for run 29's; a
        routed run and the top's drc planned
+   * - 38
+     - The repair stage after global route judged timing on the router's
+       estimate with the platform's layer values, which put the long nets
+       of the dense engine band 12 to 19% under their extracted
+       capacitance, and the gated subtrees were sized on placement
+       estimates only. Run 29's stage left 0.0 ps, and its route read
+       -69.6 ps setup and -22.0 ps hold.
+     - serious
+     - The repair stage raises the signal layers' capacitance by 20%,
+       sizes the clock-net drivers on the router's estimate to a 50 ps
+       slew, repairs to 30 ps setup and 8 ps hold margins, and repairs
+       setup again after the hold buffers.
+     - per-endpoint slack and per-net capacitance on run 29's estimate and
+       extraction (runs/checker-run-34.rst): setup loss 33.3 ps median,
+       103.6 ps worst; run 34 (margins alone) stopped at 6,831 hold
+       buffers; runs 35 and 36 with the new stage, extraction planned

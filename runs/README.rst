@@ -380,6 +380,33 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      - 0
      - signoff's routing check passes at the top (5 of 5 items)
      -
+   * - 34 repair-stage margins alone (`checker-run-34.rst`)
+     - run 29's global route; repair margins setup 70 ps, hold 20 ps, slew 30% (flow of 4214676 otherwise)
+     - checker repair stage, stopped by RSZ-0060
+     - +70.0 on the estimate
+     - 0.0
+     - +7.8 ps of the 20 ps margin with 6,831 hold buffers, then the buffer limit
+     - 36 (run 29)
+     - not run
+     -
+   * - 35 repair stage on a scaled estimate (`checker-run-34.rst`)
+     - run 29's global route; capacitance x1.2, clock-driver sizing, margins 30 ps / 8 ps / 30% (2092cc6 without its second setup pass)
+     - checker detailed route, 186 violations after pass 12 (running)
+     - +30.3 after setup repair, -12.6 at the stage's end (scaled estimate)
+     - -0.09
+     - +8.0 ps after 1,371 hold buffers
+     - 36 (run 29)
+     - 186 (pass 12)
+     - 1,420 slew buffers
+   * - 36 the flow with two-cut queue vias and the scaled repair stage (`checker-run-34.rst`)
+     - flow of 8b77d32 with the repair stage of run 35, from synthesis
+     - checker detailed route, 1 violation after passes 16 to 18 (running)
+     - +30.0 after setup repair, -36.9 at the stage's end (one endpoint); +30.0 with the second setup pass of 2092cc6 (scratch)
+     - -0.04
+     - +8.0 ps after 1,250 hold buffers; -1.7 ps at the end of the scratch stage
+     - 23
+     - 1 (pass 18)
+     - 1,309 slew buffers
 
 Run 4's repair_timing table::
 

@@ -24,29 +24,34 @@ The RTL, the testbench, the flow from synthesis to GDS, the hand-off views
 and the project's own checks are in place at full size. The design is
 **not signed off**.
 
-The checker now routes: run 29 (flow of 23ab44c, RTL of 81062a1), with
-the rows above the third queue pair held to 70%, ended its detailed route
-with zero violations after pass 12 in 6,286 s at eight threads
-(runs/checker-run-29.rst; run 27 stood at 1,790 after pass 12). Extracted
-from that route the checker reads -69.6 ps setup at SS (341 endpoints)
-and -22.0 ps hold at FF. Run 32 took that route through final with the
-checker's ECO repair off, built the top on it, the hand-off views, and
-ran the steps of `make signoff` one after another on those databases (the
-sign-off command at both levels and the project's checks): the checker's
-lvs passes, the top passes slack, electrical, clocks, ir, lvs and 20
-more of signoff's checks, and both levels' routing and drc checks fail on
-markers that come from the flow dropping the detailed router's patches
-(the ECO session extracted parasitics and then wrote its database). Commit
-7628e3f moves every extraction of an ECO session into a session of its own;
-with it run 32's top passes signoff's routing check (run 32t), and run
-29's checker passes signoff's routing and drc checks (run 32u). No way of
-repairing the routed checker has held yet: routing only the ECO's changed
-nets failed twice, and routing every net again (run 33) came out at
--154.3 ps setup and -51.0 ps hold, so the partition's ECO round runs with
-its repair off (6657ff9) and the checker keeps run 29's timing. The
-figures here are those of runs 29 to 33 on the flow of 23ab44c to
-6657ff9 (the head of main changes only documents and pending rows since);
-`runs/README.rst` names the run behind each figure.
+The checker routes: run 29 (flow of 23ab44c, RTL of 81062a1) ended its
+detailed route with zero violations after pass 12, and run 32 took that
+route through the top, the hand-off views and the steps of `make signoff`
+(runs/checker-run-29.rst). Extracted, that route reads -69.6 ps setup at
+SS and -22.0 ps hold at FF, and no repair after the detailed route has
+held, so the partition's ECO round runs with its repair off. Reading each
+endpoint's slack on run 29's repair-stage estimate and on its extraction
+showed why the stage's 0.0 ps did not hold: near-critical endpoints lost
+33.3 ps setup at the median and up to 103.6 ps, because the long nets'
+extracted capacitance stands 12 to 19% above the router's estimate, and
+the gated subtrees, sized on placement estimates, read up to 170 ps of
+clock slew on the route (runs/checker-run-34.rst). Commit 2092cc6 makes the
+repair stage judge the route as it will be: capacitance raised by 20%, the
+clock-net drivers sized on the router's estimate, margins of 30 ps setup
+and 8 ps hold, and a second setup pass after the hold buffers. Raising the
+margins alone (run 34) stopped at the buffer limit with 6,831 hold
+buffers. Runs 35 (run 29's global route) and 36 (from synthesis, with the
+queue vias below) use that stage. Run 36's detailed route stood at one
+violation after passes 16 to 18 and run 35's at 186 after pass 12 when
+these figures were taken, both still running; neither is extracted yet.
+
+The top's only drc failure on run 32t (M4.W.3, 459 markers) is traced to
+the five-cut V4 arrays that joined the queues' M4 rails to the queue grid,
+whose M4 pads stand alone in the top's GDS; commit 8b77d32 gives those
+crossings two cuts (design review row 37), not yet run to a GDS. The
+figures below are those of runs 29 to 36; `runs/README.rst` names the run
+behind each figure. Main's flow after 2092cc6 has not yet been run end to
+end.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -176,14 +181,15 @@ Open (each in signoff/pending or the runs table):
 - signoff's routing and drc checks: run 32's databases lost the router's
   patches in the ECO sessions (signoff: "no wire has a patch"). Fixed in
   7628e3f: run 29's checker (ECO repair off) then passes signoff's routing
-  and drc checks (run 32u) and run 32's top the routing check (run 32t);
-  the top's drc on such a database (run 32t's top around run 32u's
-  checker) fails only M4.W.3, 459 markers along y 24.58 um inside the
-  partition's outline, not yet traced (run 32: 17,574 markers).
-- The checker's timing and clock tree on its route: -69.6 ps setup and
-  -22.0 ps hold before the ECO stage; 246 clock pins over 65 ps at SS in
-  the project's clock-slew script (worst 190.9 ps at a builder's dummy
-  load), the subtree buffers having been sized on placement estimates.
+  and drc checks (run 32u) and run 32's top the routing check (run 32t).
+  The top's drc on such a database failed only M4.W.3 (459 markers), on
+  the pads of the queues' five-cut V4 arrays; 8b77d32 gives them two cuts
+  (design review row 37), and neither level's drc has run on it yet.
+- The checker's timing and clock tree on its route: run 29 read -69.6 ps
+  setup and -22.0 ps hold extracted, and 246 clock pins over 65 ps at SS
+  in the project's clock-slew script. The repair stage of 2092cc6 aims at
+  that extraction (runs/checker-run-34.rst); runs 35 and 36 were still
+  routing at this commit, and no route of it has been extracted yet.
 - Flat timing over both levels fails inside the checker only (run 32:
   func -69.6 ps setup at SS and -16.0 ps hold at FF, the boundary +39.2
   and +30.4 ps); func_chk_off passes.
@@ -194,10 +200,10 @@ Open (each in signoff/pending or the runs table):
 - The top's levels check waits on a passing run of the checker.
 - Records of a task still queued on its old core after a migration are not
   ordered (specification, section Open limitations).
-- CI on a clean clone with an empty HOME: 23ab44c, 9 passed in 1,708 s,
-  and 79397b7, 9 passed in 1,536 s, both beside the checker's runs; above
-  its 20-minute aim, with the partition's placement and the early check
-  on it as the critical path.
+- CI on a clean clone with an empty HOME: 8b77d32, 9 passed in 1,693 s
+  (79397b7: 1,536 s), beside two detailed routes; above its 20-minute
+  aim, with the partition's placement and the early check on it as the
+  critical path.
 
 ## Tools
 
