@@ -155,14 +155,14 @@ four, repair and detailed route at eight.
      - 1,648 s
      - 1,383 s
    * - detailed route, violations after each pass
-     - 70,837, 29,464, 27,528, 6,688, 3,562, 2,363, 1,522, 1,117, 943,
-       766, 502, 390, 186 (pass 12, still running at this record)
+     - 70,837 after pass 0, 186 after pass 12, 1 from pass 21, zero
+       after pass 27 (17,109 s at six threads)
      - 67,053, 27,261, 26,439, 5,719, 2,593, 1,279, 904, 692, 611, 493,
        211, 92, 70, 70, 6, 6, 1, 1, 1 (pass 18, still running at this
        record, 3 h 5 min elapsed)
-   * - extracted setup at SS / hold at FF
-     - not yet
-     - not yet
+   * - extracted setup at SS / hold at FF (route's SPEF, scratch session)
+     - -9.9 ps (7 endpoints) / -10.4 ps (39 endpoints); run 29: -69.6 / -22.0
+     - not extracted; stopped at pass 50 with one violation
 
 Both routes converge more slowly than run 29's (50,307 after the first
 pass, 446 after pass 4, zero after pass 12). The two to three thousand
@@ -206,9 +206,8 @@ and 0.48% for run 29's placement. Neither level's drc has run on it yet.
 Not run
 -------
 
-* No extraction of runs 35 and 36 yet: their routes were still running
-  when this was written, so the scaled estimate is not yet checked
-  against a route.
+* Run 36 was stopped at pass 50 with one violation left. Run 35 was
+  extracted once, in a scratch session, with no ECO, final or signoff.
 * The committed stage (with the second setup pass) has run only as a
   stage, on run 36's global-route database; no detailed route follows
   it yet.

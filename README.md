@@ -41,9 +41,10 @@ clock-net drivers sized on the router's estimate, margins of 30 ps setup
 and 8 ps hold, and a second setup pass after the hold buffers. Raising the
 margins alone (run 34) stopped at the buffer limit with 6,831 hold
 buffers. Runs 35 (run 29's global route) and 36 (from synthesis, with the
-queue vias below) use that stage. Run 36's detailed route stood at one
-violation after passes 16 to 18 and run 35's at 186 after pass 12 when
-these figures were taken, both still running; neither is extracted yet.
+queue vias below) use that stage. Run 35 routed to zero after pass 27
+(17,109 s at six threads) and reads -9.9 ps setup (7 endpoints) and -10.4
+ps hold (39) extracted, against run 29's -69.6 and -22.0 ps; run 36 held
+one violation from pass 16 to pass 50 and was stopped.
 
 The top's only drc failure on run 32t (M4.W.3, 459 markers) is traced to
 the five-cut V4 arrays that joined the queues' M4 rails to the queue grid,
@@ -188,8 +189,8 @@ Open (each in signoff/pending or the runs table):
 - The checker's timing and clock tree on its route: run 29 read -69.6 ps
   setup and -22.0 ps hold extracted, and 246 clock pins over 65 ps at SS
   in the project's clock-slew script. The repair stage of 2092cc6 aims at
-  that extraction (runs/checker-run-34.rst); runs 35 and 36 were still
-  routing at this commit, and no route of it has been extracted yet.
+  that extraction (runs/checker-run-34.rst); run 35 reads -9.9 ps setup and
+  -10.4 ps hold extracted, without the stage's second setup pass.
 - Flat timing over both levels fails inside the checker only (run 32:
   func -69.6 ps setup at SS and -16.0 ps hold at FF, the boundary +39.2
   and +30.4 ps); func_chk_off passes.
