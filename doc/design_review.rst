@@ -405,4 +405,21 @@ recorded in the runs table.
      - per-endpoint slack and per-net capacitance on run 29's estimate and
        extraction (runs/checker-run-34.rst): setup loss 33.3 ps median,
        103.6 ps worst; run 34 (margins alone) stopped at 6,831 hold
-       buffers; runs 35 and 36 with the new stage, extraction planned
+       buffers; run 35 with the new stage (less its second setup pass)
+       reads -9.9 ps setup and -10.4 ps hold in signoff's slack, and run
+       37 (the whole stage, from a clean checkout) -16.4 ps and -14.7 ps on
+       the flow's extraction (runs/checker-run-37.rst)
+   * - 39
+     - The last hold misses of the routed checker are registers whose
+       capture clock comes through a clock gate and its subtree while the
+       launch clock comes through the register tree. The gated tree's
+       wires come out about 18% longer than their global-route guides
+       (78.1 ps of wire delay extracted against 61.9 ps estimated on the
+       worst path), so a flat hold margin in the repair stage does not
+       reach them.
+     - serious
+     - An ECO round on the routed database repairs them on the route's
+       extraction and routes only the nets it changes.
+     - run 35's 39 misses timed on the estimate and on the extraction
+       (10 to 26 ps lost each); run 38, the ECO round on a copy of run 35's
+       route (runs/checker-run-37.rst)

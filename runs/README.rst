@@ -391,22 +391,40 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      -
    * - 35 repair stage on a scaled estimate (`checker-run-34.rst`)
      - run 29's global route; capacitance x1.2, clock-driver sizing, margins 30 ps / 8 ps / 30% (2092cc6 without its second setup pass)
-     - checker detailed route, 186 violations after pass 12 (running)
-     - +30.3 after setup repair, -12.6 at the stage's end (scaled estimate)
+     - every step of make signoff (`checker-run-37.rst`); checker zero violations after pass 27 (17,109 s at six threads)
+     - +30.3 after setup repair, -12.6 at the stage's end (scaled estimate); -9.9 at SS in signoff's slack (7 endpoints); top +24.9
      - -0.09
-     - +8.0 ps after 1,371 hold buffers
+     - +8.0 ps after 1,371 hold buffers; -10.4 ps at FF in signoff's slack (39 endpoints); top +8.4 ps
      - 36 (run 29)
-     - 186 (pass 12)
+     - 0 (pass 27); checker drc, lvs and routing pass; top drc 459 M4.W.3 markers
      - 1,420 slew buffers
    * - 36 the flow with two-cut queue vias and the scaled repair stage (`checker-run-34.rst`)
      - flow of 8b77d32 with the repair stage of run 35, from synthesis
-     - checker detailed route, 1 violation after passes 16 to 18 (running)
+     - checker detailed route, 1 violation from pass 16 to pass 50, stopped
      - +30.0 after setup repair, -36.9 at the stage's end (one endpoint); +30.0 with the second setup pass of 2092cc6 (scratch)
      - -0.04
      - +8.0 ps after 1,250 hold buffers; -1.7 ps at the end of the scratch stage
      - 23
-     - 1 (pass 18)
+     - 1 (pass 50)
      - 1,309 slew buffers
+   * - 37 the committed flow from a clean checkout (`checker-run-37.rst`)
+     - `make signoff THREADS=8 RECORD=1`, clean clone of 03921f9, empty build folder
+     - checker final, top under way
+     - -16.4 at SS on the flow's extraction (5 endpoints)
+     - -0.02
+     - -14.7 ps at FF on the flow's extraction
+     - 23 (as run 36)
+     - 0 after pass 32 (10,387 s at eight threads)
+     - 1,309 slew, 1,250 hold buffers, 170 cells resized in the second setup pass
+   * - 38 ECO round routing only its changes (`checker-run-37.rst`)
+     - copy of run 35's route, scratch round at four threads
+     - repair and first detailed pass; DRT-1231 after it; a second form under way
+     - -9.9 before, +10.4 on the repair's estimate
+     - -
+     - -10.4 before, +6.0 on the repair's estimate (298 hold buffers)
+     - -
+     - 2,727 at 80% of pass 0
+     - 318 instances new or changed
 
 Run 4's repair_timing table::
 

@@ -1,0 +1,154 @@
+Runs 35 to 38: the scaled repair stage through sign-off
+=======================================================
+
+Run 35 (run 29's global route with the scaled repair stage of 2092cc6,
+without its second setup pass) routed to zero violations after pass 27
+(runs/checker-run-34.rst). These runs take that route through every step
+of `make signoff`, run the committed flow once from a clean checkout, and
+try an ECO round on run 35's route that routes only what it changes.
+
+Run 35 through the steps of make signoff
+----------------------------------------
+
+`make signoff THREADS=4 SIGNOFF_JOBS=4` on run 35's build folder, in a
+worktree of 1385d28 with the repair stage of run 35. The checker's ECO
+round ran with its repair off, so its final database is the route as it
+stands. The top was built from synthesis on the checker's new views. The
+flow step itself failed at the end, because the build folder had been
+copied without the checker's synthesis report, so the top's die-size
+report could not be written. Every later step ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - checker, signoff run
+     - SIGNOFF FAIL: 23 passed; failed electrical (the pending row is no
+       longer needed), record; open ir, slack, clocks
+   * - checker slack
+     - setup -9.9 ps at SS (7 of 24,732 endpoints, an engine's look-ahead
+       record into hot_cmp); hold -10.4 ps at FF (39 endpoints), -2.7 ps at
+       TT (1)
+   * - checker clocks
+     - port skew 56.7 ps at SS against 55.6 ps (1 of 1,029 port registers);
+       clock-pin slew passes
+   * - checker ir
+     - 0.76% on VDD_CHK and 0.81% on VSS (at most 0.6%)
+   * - checker drc, lvs, routing
+     - pass
+   * - top, signoff run
+     - SIGNOFF FAIL: 26 passed; failed routing (pending row no longer
+       needed), record; open drc (M4.W.3, 459 markers, the five-cut queue
+       vias that 8b77d32 removes), levels
+   * - top slack
+     - setup +24.9 ps, hold +8.4 ps
+   * - make flat-timing
+     - func setup -9.9 ps at SS and hold -4.4 ps at FF, both inside the
+       checker (pending_task[36]); func_chk_off passes; the scan modes fail
+       on the same hold path
+   * - make clock-slew
+     - 15 of 18,436 tree pins over 65 ps at SS in func and the scan modes,
+       worst 103.4 ps at a clock gate (_80289_/CLK), then wire buffers that
+       repair_design put on the gated trunks (wire18005, wire17994); 4 at
+       FF; run 32 had 246 at SS, worst 190.9 ps
+   * - scan shift, clamps, SLVT share, utilization, reset, power cycle
+     - pass (SLVT 4.56% of the checker's cells; utilization 59.94%)
+
+The record items fail only because the figures differ from those of the
+last recorded run (run 16). The sign-off command's record is written by
+the closing run with `--record`.
+
+Where run 35's hold is lost
+---------------------------
+
+The 39 hold misses lie in the context store's pending write-backs (15)
+and the fault reporter's hold registers (23). We timed each of them on
+the repair stage's database with the router's estimate (not scaled) and
+on the route's extraction, at FF in the functional mode. Every one had
+10 to 25 ps on the estimate and lost 10 to 26 ps on the route. In the
+worst (pending_task[36]) the launch clock comes through the register tree
+and matches its estimate within 1 ps. The capture clock comes through the
+gated tree, a clock gate and three subtree buffers, and its wires take
+78.1 ps extracted against 61.9 ps on the estimate. Each of those nets
+carries about 18% more capacitance than the estimate, and its wire delay
+is about 40% higher, so the clock wires came out longer than their
+guides. A flat hold margin cannot cover this at a bearable cost (run 34),
+so these endpoints are left to an ECO round on the route.
+
+Run 37: the committed flow from a clean checkout
+------------------------------------------------
+
+`make signoff THREADS=8 RECORD=1` in a fresh clone of 03921f9 with an
+empty build folder (floorplan with two-cut queue vias, repair stage with
+its second setup pass). Its stages up to the repair match run 36 and the
+scratch run of the full stage on run 36's global route: 1,309 slew
+buffers, 1,250 hold buffers and 170 cells resized in the second pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - result
+   * - synthesis, floorplan
+     - 48, 92
+     -
+   * - placement
+     - 804
+     -
+   * - clock tree, hold (three modes)
+     - 897, 310
+     -
+   * - global route
+     - 1,066
+     -
+   * - repair
+     - 1,622
+     - 267 clock nets sized; 27 left over 50 ps
+   * - detailed route
+     - 10,387
+     - zero after pass 32 (67,955 after pass 0, 27,312, 26,442, 5,713,
+       2,587, ... 4 from pass 21, 1 from pass 27)
+   * - ECO (repair off), final
+     -
+     - setup -16.4 ps at SS (5 endpoints, hot_cmp again), hold -14.7 ps at
+       FF, on the flow's own extraction
+
+Run 36, with the same flow less the second setup pass, had held one
+violation from pass 16 to pass 50. The 170 cells resized by the second
+pass let run 37 converge. The run's later steps (the top, the views and
+the sign-off command at both levels) were still under way when this
+record was written.
+
+Run 38: an ECO round that routes only its changes
+-------------------------------------------------
+
+A scratch round on a copy of run 35's route, at four threads, with the
+route's extraction read for SS and FF. The global router's incremental
+mode was opened ahead of the repair, with buffer removal left out of
+repair_setup: on run 29 the repair had stopped with GRT-0703 where
+removing a buffer joins two nets whose kept routes do not end at its pin.
+
+* Repair (setup margin 10 ps, hold margin 6 ps, the HB delay cells
+  allowed): setup -9.9 -> +10.4 ps (20 cells to a faster Vt), hold
+  -10.4 -> +6.0 ps with 298 hold buffers. 318 instances new or changed,
+  650 nets lost their wires; the incremental global route left 652 nets
+  without wires and guides on 67,627. No GRT-0703.
+* The detailed router kept every net with wires through its first pass
+  (2,727 violations at 80% of it, 13 minutes), and then stopped with
+  DRT-1231 on an untouched register pin
+  (u_engines.u_task_state.g_task[25].entry[30]_reg/D).
+* From the database written after the global route, every other signal
+  net of each instance on a net without wires (clock nets excepted) also
+  lost its wires (2,991 nets, 3,643 to route in all), with a retry that
+  clears the nets of an instance named by DRT-1231.
+
+Its detailed route was under way when this record was written.
+
+What was not run
+----------------
+
+* The committed flow's top, views and sign-off on run 37 (under way).
+* The ECO round on run 37's route, and the ECO round as a flow stage.
+* The per-rail drop at 1.25 times the workload's power on these routes.

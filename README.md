@@ -24,54 +24,50 @@ The RTL, the testbench, the flow from synthesis to GDS, the hand-off views
 and the project's own checks are in place at full size. The design is
 **not signed off**.
 
-The checker routes: run 29 (flow of 23ab44c, RTL of 81062a1) ended its
-detailed route with zero violations after pass 12, and run 32 took that
-route through the top, the hand-off views and the steps of `make signoff`
-(runs/checker-run-29.rst). Extracted, that route reads -69.6 ps setup at
-SS and -22.0 ps hold at FF, and no repair after the detailed route has
-held, so the partition's ECO round runs with its repair off. Reading each
-endpoint's slack on run 29's repair-stage estimate and on its extraction
-showed why the stage's 0.0 ps did not hold: near-critical endpoints lost
-33.3 ps setup at the median and up to 103.6 ps, because the long nets'
-extracted capacitance stands 12 to 19% above the router's estimate, and
-the gated subtrees, sized on placement estimates, read up to 170 ps of
-clock slew on the route (runs/checker-run-34.rst). Commit 2092cc6 makes the
-repair stage judge the route as it will be: capacitance raised by 20%, the
-clock-net drivers sized on the router's estimate, margins of 30 ps setup
-and 8 ps hold, and a second setup pass after the hold buffers. Raising the
-margins alone (run 34) stopped at the buffer limit with 6,831 hold
-buffers. Runs 35 (run 29's global route) and 36 (from synthesis, with the
-queue vias below) use that stage. Run 35 routed to zero after pass 27
-(17,109 s at six threads) and reads -9.9 ps setup (7 endpoints) and -10.4
-ps hold (39) extracted, against run 29's -69.6 and -22.0 ps; run 36 held
-one violation from pass 16 to pass 50 and was stopped.
+The checker routes, and the committed flow converges from a clean
+checkout. Run 37 (`make signoff THREADS=8 RECORD=1` on a fresh clone of
+03921f9, build folder empty) routed the checker to zero violations after
+pass 32 in 10,387 s at eight threads. Its final database reads -16.4 ps
+setup at SS and -14.7 ps hold at FF on the flow's own extraction, and its
+later steps were still running when these figures were written
+(runs/checker-run-37.rst).
 
-The top's only drc failure on run 32t (M4.W.3, 459 markers) is traced to
-the five-cut V4 arrays that joined the queues' M4 rails to the queue grid,
-whose M4 pads stand alone in the top's GDS; commit 8b77d32 gives those
-crossings two cuts (design review row 37), not yet run to a GDS. The
-figures below are those of runs 29 to 36; `runs/README.rst` names the run
-behind each figure. Main's flow after 2092cc6 has not yet been run end to
-end.
+Run 35 (run 29's global route with the scaled repair stage of 2092cc6,
+less its second setup pass) went through every step of `make signoff`.
+The checker fails only on slack (-9.9 ps setup at SS on 7 endpoints,
+-10.4 ps hold at FF on 39), port skew (56.7 ps against 55.6 ps, one
+register) and static drop (0.76% / 0.81%); its drc, lvs, routing and
+electrical checks pass. The top fails only its drc, on the 459 M4.W.3
+markers of the five-cut queue vias that commit 8b77d32 removes, and its
+own timing passes (setup +24.9 ps, hold +8.4 ps). Flat timing fails
+inside the checker only (-9.9 ps setup, -4.4 ps hold), and 15 clock-tree
+pins stand over 65 ps at SS (246 in run 32). The scan, clamp, SLVT,
+utilization, reset and power-cycle scripts pass.
+
+The remaining hold misses sit behind the gated clock tree, whose wires
+came out about 18% longer than their global-route guides, so they are
+left to an ECO round on the route. Routing every net again after such a
+round lost 150 ps (run 33); run 38 tries a round that routes only the
+nets it changes (runs/checker-run-37.rst).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 900 MHz at SS, 5% OCV, 3% setup uncertainty | checker: 0.0 ps at global route after the repair stage (runs 26, 28, 29); -69.6 ps extracted from run 29's route (341 endpoints, ECO repair not yet run on it); top +25.6 ps in signoff's slack (run 32); flat -69.6 ps inside the checker, +39.2 ps at the boundary (run 32) | runs 29, 32 |
-| hold | 8 ps at FF (14 ps inside the checker) | checker -22.0 ps extracted from run 29's route; top +10.6 ps at FF in signoff's slack, every mode (run 32); flat -16.0 ps at FF inside the checker, +30.4 ps at the boundary (run 32) | runs 29, 32 |
-| clock tree | signoff's clocks check, clock-pin slew at most 60 ps at TT | checker in signoff's clocks check (run 32): clock-pin slew 130.6 ps at TT on 10 of 11,337 pins over 60 ps, port skew 83.0 ps at SS (16 of 1,029 port registers over 55.6 ps), against 276.3 ps on 843 pins and 82.2 ps in run 16; the project's clock-slew script on run 32's final netlists and SPEF: 246 of 18,418 tree pins over the SDCs' 65 ps at SS in func (worst 190.9 ps at a builder's dummy load, clkload370/A, then subtree buffers and registers under a few gates), 12 at FF; run 16 had 1,220 at SS; top passes signoff's clocks check (clock_slew 42.5 ps, run 32) | run 32 |
+| clock | 900 MHz at SS, 5% OCV, 3% setup uncertainty | checker -9.9 ps in signoff's slack (7 endpoints, run 35); -16.4 ps on the flow's extraction (run 37); top +24.9 ps (run 35); flat -9.9 ps inside the checker (run 35) | runs 35, 37 |
+| hold | 8 ps at FF (14 ps inside the checker) | checker -10.4 ps at FF in signoff's slack (39 endpoints, run 35), -14.7 ps on the flow's extraction (run 37); top +8.4 ps (run 35); flat -4.4 ps at FF inside the checker (run 35) | runs 35, 37 |
+| clock tree | signoff's clocks check, clock-pin slew at most 60 ps at TT | checker in signoff's clocks check (run 35): clock-pin slew passes, port skew 56.7 ps at SS against 55.6 ps (1 of 1,029 port registers); run 32 read 130.6 ps slew and 83.0 ps skew; the project's clock-slew script on run 35's final netlists and SPEF: 15 of 18,436 tree pins over 65 ps at SS (worst 103.4 ps at a clock gate), 4 at FF (run 32: 246 and 12) | run 35 |
 | fault latency | at most 9 cycles | 8 (bench_fault_latency_cycles) | bench, RTL of 81062a1 |
 | throughput | at least 995 records per 1,000 cycles per engine | 999 (3,996 for 4 engines) | bench run workload, RTL of 81062a1 |
-| instances | about 50,000 | 48,959 checker cells at synthesis (RTL of 81062a1); 63,112 + 6,792 standard cells at final without taps and fill (run 32, `make check-slvt`) | runs 17, 32 |
-| utilization | 53% starting, both levels | 53.3% at synthesis (`make check-floorplan`), 59.12% at final (`make check-utilization`, reported only) | runs 11, 32 |
-| SLVT share | at most 25% | checker 4.15% (2,617 of 63,112 cells), top 0% at final (`make check-slvt`) | run 32 |
+| instances | about 50,000 | 48,946 checker cells at synthesis; 65,827 + 6,795 standard cells at final without taps and fill (run 35, `make check-slvt`) | runs 35, 37 |
+| utilization | 53% starting, both levels | 53.3% at synthesis (`make check-floorplan`), 59.94% at final (`make check-utilization`, reported only) | runs 11, 35 |
+| SLVT share | at most 25% | checker 4.56% (3,001 of 65,827 cells), top 0% at final (`make check-slvt`) | run 35 |
 | die | 1.6:1, at most 43,687 um2 | 264.384 x 165.24 um | run 2 |
 | routing layers | signals on M1 to M7 | M2 to M7, checked by the floorplan script | run 2 |
 | global route overflow | none | checker 36 after the first route of run 29 (49 in runs 27 and 28, 1,933 in run 16), 6 of them above the third pair; the incremental routes after repair print no figure; top 0 | runs 16, 27 to 29, 32 |
-| detailed route | no violation | checker 0 after pass 12 of run 29 (6,286 s at eight threads); top 0 (run 32). signoff's routing check fails at both levels in run 32 on markers from the router's patches being dropped (checker 17 of 21 items, top 8 of 12 items, 5,750 minimum-area markers on M2 there); with 7628e3f's ECO sessions both pass it (runs 32t and 32u, the checker with its ECO repair off), and the checker passes signoff's drc (run 32u) | runs 29, 32, 32t |
-| static IR drop | 3% at 1.25x workload power (0.6% checker, 1.8% top in the limits) | signoff's ir at the workload's power, run 32: checker 0.80% VDD_CHK and 0.81% VSS (1.87% and 1.72% in run 16), top 0.24%; the per-rail sums at 1.25x below are still run 16's | runs 16, 32 |
-| unclamped checker outputs | none | 100 outputs, 100 clamps, on the final top (`make check-clamps`) | run 32 |
-| scan shift | every chain shifts | partition: 6 chains of 1,889 to 1,890 flops (11,337); top: those six and chains 6 of 930 and 7 of 156 (12,423 scan flops), all pass on the final netlists (`make check-scan`) | run 32 |
-| four-state power cycle | clean on the final netlist | passes on the final netlists (11,177 cycles, 200 with VDD_CHK off, 15 faults matched, no unknown at any top output or always-on state element) | run 32 |
+| detailed route | no violation | checker 0 after pass 27 (run 35, 17,109 s at six threads) and after pass 32 (run 37, 10,387 s at eight threads); signoff's routing and drc checks pass at the checker (run 35); top 0, its routing check passes and its drc fails only M4.W.3 (459 markers of the five-cut queue vias, run 35) | runs 35, 37 |
+| static IR drop | 3% at 1.25x workload power (0.6% checker, 1.8% top in the limits) | signoff's ir at the workload's power: checker 0.76% VDD_CHK and 0.81% VSS (run 35; 1.87% and 1.72% in run 16), top 0.24% (run 32); the per-rail sums at 1.25x below are still run 16's | runs 16, 32, 35 |
+| unclamped checker outputs | none | 100 outputs, 100 clamps, on the final top (`make check-clamps`) | runs 32, 35 |
+| scan shift | every chain shifts | partition: 6 chains of 1,889 to 1,890 flops (11,337); top: those six and chains 6 of 930 and 7 of 156 (12,423 scan flops), all pass on the final netlists (`make check-scan`) | runs 32, 35 |
+| four-state power cycle | clean on the final netlist | passes on the final netlists (11,177 cycles, 200 with VDD_CHK off, 15 faults matched, no unknown at any top output or always-on state element) | runs 32, 35 |
 | coverage | 90% lines and branches | checker 100% / 99.5%, top 96.5% / 95.9% (signoff's coverage check, RTL of 81062a1) | `make ci` at 619e77a, 5095984 and ce8ec6d |
 | mutants | 85% of 30, 70% of 20 control | checker 30 of 30, control 20 of 20; top 28 of 30, control 19 of 20, the three survivors without a port-visible difference (specification, Verification) | `make ci` at ce8ec6d |
 
@@ -148,11 +144,15 @@ Closed:
   with a check that fails on any missing shape.
 - The checker's detailed route: run 29 routes it to zero violations after
   pass 12 (runs/checker-run-29.rst), with the rows above the third queue
-  pair held to 70% (design review row 36).
+  pair held to 70% (design review row 36); with the scaled repair stage,
+  run 35 after pass 27 and run 37 (the committed flow from a clean
+  checkout) after pass 32.
 - `make handoff`: every hand-off view of both levels, read back once on
   run 16's databases (runs/handoff-views.rst), built again on run 32's.
-- A whole `signoff run` at both levels on run 32's databases (without
-  `--record`; runs/signoff.csv holds run 16's). Passing at both levels:
+- A whole `signoff run` at both levels on run 35's databases (without
+  `--record`; runs/signoff.csv holds run 16's), as on run 32's before.
+  The checker's drc, lvs, routing and electrical checks pass there, and the
+  top's routing check. Passing at both levels in run 32:
   lock, design, bench, coverage, mutants, gatesim, equiv, rtl, size,
   placement, grid, macros, structure, crossings, power, parasitics,
   corners, sdc, constrained, exceptions, and lvs apart from its stale
@@ -168,43 +168,32 @@ Closed:
   both levels and these checks.
 
 Open (each in signoff/pending or the runs table):
-- The checker's ECO stage on a routed checker. Routing only its changed
-  nets failed twice on run 29 (GRT-0703 in repair_setup; 1,994,387
-  violations at 30% of the first pass); the stage now routes every net
-  again after its repair (28324fd), as the top's does. Its first run
-  (33) repaired run 29 to +25.1 ps setup and +12.0 ps hold on its
-  estimates (5,366 hold buffers) and routed to zero violations after
-  pass 9, but extracted from the new route it read -154.3 ps setup, -51.0
-  ps hold and 270 slew and capacitance pins: the round's plain global
-  route undid the first route's priorities. Its database was not written
-  (runs/checker-run-29.rst). The stage runs with its repair off for now
-  (as in runs 32 and 32u), and needs another form.
-- signoff's routing and drc checks: run 32's databases lost the router's
-  patches in the ECO sessions (signoff: "no wire has a patch"). Fixed in
-  7628e3f: run 29's checker (ECO repair off) then passes signoff's routing
-  and drc checks (run 32u) and run 32's top the routing check (run 32t).
-  The top's drc on such a database failed only M4.W.3 (459 markers), on
-  the pads of the queues' five-cut V4 arrays; 8b77d32 gives them two cuts
-  (design review row 37), and neither level's drc has run on it yet.
-- The checker's timing and clock tree on its route: run 29 read -69.6 ps
-  setup and -22.0 ps hold extracted, and 246 clock pins over 65 ps at SS
-  in the project's clock-slew script. The repair stage of 2092cc6 aims at
-  that extraction (runs/checker-run-34.rst); run 35 reads -9.9 ps setup and
-  -10.4 ps hold extracted, without the stage's second setup pass.
-- Flat timing over both levels fails inside the checker only (run 32:
-  func -69.6 ps setup at SS and -16.0 ps hold at FF, the boundary +39.2
-  and +30.4 ps); func_chk_off passes.
-- The checker's static IR drop: 0.80% on VDD_CHK and 0.81% on VSS in
-  signoff's ir on run 32 (at most 0.6%; 1.87% and 1.72% in run 16), worst
+- The checker's slack on its route: run 35 reads -9.9 ps setup at SS (7
+  endpoints) and -10.4 ps hold at FF (39) in signoff's slack, and run 37
+  (the committed flow from a clean checkout) -16.4 ps and -14.7 ps on the
+  flow's extraction. The ECO round's repair is off at the checker, because
+  routing every net again after it lost 150 ps (run 33). Run 38 tries a
+  round that routes only the nets it changes (runs/checker-run-37.rst).
+- The checker's port skew: 56.7 ps at SS against 55.6 ps, one of 1,029
+  port registers (run 35).
+- Clock-pin slew in the project's script: 15 tree pins over 65 ps at SS
+  (run 35, worst 103.4 ps at a clock gate), all inside the checker.
+- Flat timing over both levels fails inside the checker only (run 35:
+  func -9.9 ps setup at SS and -4.4 ps hold at FF); func_chk_off passes.
+- The top's drc: 459 M4.W.3 markers on the pads of the queues' five-cut V4
+  arrays (run 35, run 29's floorplan); 8b77d32 gives them two cuts (design
+  review row 37), first judged by run 37's top.
+- The checker's static IR drop: 0.76% on VDD_CHK and 0.81% on VSS in
+  signoff's ir on run 35 (at most 0.6%; 1.87% and 1.72% in run 16), worst
   at a register-tree buffer and a macro clock buffer; the per-rail sums at
   1.25x are not yet redone on it.
 - The top's levels check waits on a passing run of the checker.
 - Records of a task still queued on its old core after a migration are not
   ordered (specification, section Open limitations).
-- CI on a clean clone with an empty HOME: 8b77d32, 9 passed in 1,693 s
-  (79397b7: 1,536 s), beside two detailed routes; above its 20-minute
-  aim, with the partition's placement and the early check on it as the
-  critical path.
+- CI: the check on main at 03921f9 passed in 1,381 s (8b77d32 on a clean
+  clone with an empty HOME: 9 passed in 1,693 s, beside two detailed
+  routes), still above its 20-minute aim, with the partition's placement
+  and the early check on it as the critical path.
 
 ## Tools
 
