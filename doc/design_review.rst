@@ -418,8 +418,10 @@ recorded in the runs table.
        worst path), so a flat hold margin in the repair stage does not
        reach them.
      - serious
-     - An ECO round on the routed database repairs them on the route's
-       extraction and routes only the nets it changes.
+     - An ECO round on the routed database is to repair them on the
+       route's extraction and route only the nets it changes. Open: the
+       round's detailed route stops with DRT-1231 after its first pass.
      - run 35's 39 misses timed on the estimate and on the extraction
        (10 to 26 ps lost each); run 38, the ECO round on a copy of run 35's
-       route (runs/checker-run-37.rst)
+       route, repaired to +6.0 ps hold on its estimate and stopped in its
+       route three times (runs/checker-run-37.rst)

@@ -418,12 +418,12 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      - 1,309 slew, 1,250 hold buffers, 170 cells resized in the second setup pass
    * - 38 ECO round routing only its changes (`checker-run-37.rst`)
      - copy of run 35's route, scratch round at four threads
-     - repair and first detailed pass; DRT-1231 after it; a second form under way
+     - repair and pass 0 of the detailed route in three forms, each stopped by DRT-1231 on one untouched register pin
      - -9.9 before, +10.4 on the repair's estimate
      - -
      - -10.4 before, +6.0 on the repair's estimate (298 hold buffers)
      - -
-     - 2,727 at 80% of pass 0
+     - 2,727 at 80% of pass 0 (25,071 with 2,991 more nets cleared)
      - 318 instances new or changed
 
 Run 4's repair_timing table::

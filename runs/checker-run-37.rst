@@ -117,9 +117,11 @@ buffers, 1,250 hold buffers and 170 cells resized in the second pass.
 
 Run 36, with the same flow less the second setup pass, had held one
 violation from pass 16 to pass 50. The 170 cells resized by the second
-pass let run 37 converge. The run's later steps (the top, the views and
-the sign-off command at both levels) were still under way when this
-record was written.
+pass let run 37 converge. The flow step (both levels to GDS and the
+checker's views) passed in 17,775 s. The top routed to zero violations and
+its final report reads no failing setup endpoint at SS and +8.1 ps hold at
+FF. The hand-off views, the sign-off command at both levels and the
+project's scripts were still running when this record was written.
 
 Run 38: an ECO round that routes only its changes
 -------------------------------------------------
@@ -139,16 +141,31 @@ removing a buffer joins two nets whose kept routes do not end at its pin.
   (2,727 violations at 80% of it, 13 minutes), and then stopped with
   DRT-1231 on an untouched register pin
   (u_engines.u_task_state.g_task[25].entry[30]_reg/D).
-* From the database written after the global route, every other signal
-  net of each instance on a net without wires (clock nets excepted) also
-  lost its wires (2,991 nets, 3,643 to route in all), with a retry that
-  clears the nets of an instance named by DRT-1231.
+* From the database written after the global route, two more forms were
+  tried, each stopping the same way after pass 0 (about 15 minutes):
 
-Its detailed route was under way when this record was written.
+  - every other signal net of each instance on a net without wires
+    (clock nets excepted) also lost its wires (2,991 nets, 3,643 to route
+    in all): 25,071 violations at 90% of pass 0, then DRT-1231 on the same
+    pin;
+  - the nets as in the first form, with `pin_access` run over every
+    instance ahead of the route: 2,727 violations at 80%, then DRT-1231 on
+    the same pin.
+
+The pin's instance was not changed, all its nets keep their wires, and no
+new or resized cell stands within 3 um of it. The router names it when
+it rips up and reroutes that net around the new wires, and finds no
+access point for it even where pin access was computed for every
+instance ahead of the route. The retry that clears the named instance's
+nets did not run: it looked the instance up by its unescaped name and
+stopped. No form of the round has routed, so the checker's ECO repair
+stays off.
 
 What was not run
 ----------------
 
 * The committed flow's top, views and sign-off on run 37 (under way).
 * The ECO round on run 37's route, and the ECO round as a flow stage.
+* A retry after DRT-1231 that clears the named pin's nets, and one that
+  destroys every wire near the pin.
 * The per-rail drop at 1.25 times the workload's power on these routes.

@@ -47,8 +47,11 @@ utilization, reset and power-cycle scripts pass.
 The remaining hold misses sit behind the gated clock tree, whose wires
 came out about 18% longer than their global-route guides, so they are
 left to an ECO round on the route. Routing every net again after such a
-round lost 150 ps (run 33); run 38 tries a round that routes only the
-nets it changes (runs/checker-run-37.rst).
+round lost 150 ps (run 33). Run 38 repaired run 35's route to +10.4 ps
+setup and +6.0 ps hold on its estimate with 318 cells, and routed only
+the nets it changed, but each of three forms of that route stopped after
+its first pass with DRT-1231 on one untouched register pin
+(runs/checker-run-37.rst).
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -172,8 +175,9 @@ Open (each in signoff/pending or the runs table):
   endpoints) and -10.4 ps hold at FF (39) in signoff's slack, and run 37
   (the committed flow from a clean checkout) -16.4 ps and -14.7 ps on the
   flow's extraction. The ECO round's repair is off at the checker, because
-  routing every net again after it lost 150 ps (run 33). Run 38 tries a
-  round that routes only the nets it changes (runs/checker-run-37.rst).
+  routing every net again after it lost 150 ps (run 33). Run 38's round,
+  which routes only the nets it changes, stopped three times with DRT-1231
+  after the first pass (runs/checker-run-37.rst).
 - The checker's port skew: 56.7 ps at SS against 55.6 ps, one of 1,029
   port registers (run 35).
 - Clock-pin slew in the project's script: 15 tree pins over 65 ps at SS
