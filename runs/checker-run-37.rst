@@ -120,8 +120,46 @@ violation from pass 16 to pass 50. The 170 cells resized by the second
 pass let run 37 converge. The flow step (both levels to GDS and the
 checker's views) passed in 17,775 s. The top routed to zero violations and
 its final report reads no failing setup endpoint at SS and +8.1 ps hold at
-FF. The hand-off views, the sign-off command at both levels and the
-project's scripts were still running when this record was written.
+FF. The hand-off views passed (21 views, 693 s). The sign-off command
+on the checker, with `--record`, took 2,206 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run 37
+     - run 35
+   * - verdict
+     - SIGNOFF OPEN (23 passed; open ir, slack, clocks, electrical)
+     - SIGNOFF FAIL (the pending rows for electrical no longer needed)
+   * - setup at SS
+     - -16.4 ps, 5 endpoints
+     - -9.9 ps, 7 endpoints
+   * - hold at FF / TT / SS
+     - -14.7 ps (264) / -9.7 ps (31) / -10.3 ps (11, trace inputs)
+     - -10.4 ps (39) / -2.7 ps (1) / met
+   * - port skew at SS
+     - 73.9 ps, 12 of 1,028 registers over 55.6 ps
+     - 56.7 ps, 1 register over
+   * - clock-pin slew at TT
+     - 75.7 ps at a clock gate, 19 of 11,337 pins over 60 ps
+     - passes
+   * - slew (electrical)
+     - 2 pins over 320 ps at SS (597.3 ps at _43097_/B, 428.6 ps at the
+       port rpt_ready)
+     - passes
+   * - static drop, VDD_CHK / VSS
+     - 0.91% / 0.76%
+     - 0.76% / 0.81%
+   * - drc, lvs, routing
+     - pass
+     - pass
+
+Run 37's route is no better than run 35's on the clock tree and on hold,
+although its stage ended with more margin on its estimate. The scaled
+estimate is not yet a faithful stand-in for the route on the gated tree.
+The top's sign-off and the project's scripts were still running when
+this record was written.
 
 Run 38: an ECO round that routes only its changes
 -------------------------------------------------

@@ -4,18 +4,18 @@ checker,bench_engines,4
 checker,bench_fault_latency_cycles,8
 checker,bench_records_per_kcycle,3996
 checker,bench_shared_records_per_kcycle,996
-checker,cell_area_um2,10476.7
+checker,cell_area_um2,9721.86
 checker,core_area_um2,39230.2
 checker,die_area_um2,39773.3
 checker,excepted_endpoints,0
-checker,exceptions,6
-checker,hold_slack_ns,-0.080302
+checker,exceptions,9
+checker,hold_slack_ns,-0.014708
 checker,period_ns,1.111
-checker,power_mw,118.612
-checker,setup_slack_ns,-0.454858
-checker,synth_cells,49454
-checker,timed_endpoints,75168
-checker,wire_length_um,1.14105e+06
+checker,power_mw,115.737
+checker,setup_slack_ns,-0.016397
+checker,synth_cells,48946
+checker,timed_endpoints,74490
+checker,wire_length_um,1.08609e+06
 dungloe,bench_cycles,15151
 dungloe,bench_engines,4
 dungloe,bench_fault_latency_cycles,8

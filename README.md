@@ -27,9 +27,13 @@ and the project's own checks are in place at full size. The design is
 The checker routes, and the committed flow converges from a clean
 checkout. Run 37 (`make signoff THREADS=8 RECORD=1` on a fresh clone of
 03921f9, build folder empty) routed the checker to zero violations after
-pass 32 in 10,387 s at eight threads. Its final database reads -16.4 ps
-setup at SS and -14.7 ps hold at FF on the flow's own extraction, and its
-later steps were still running when these figures were written
+pass 32 in 10,387 s at eight threads, and the whole flow step passed in
+17,775 s. The sign-off command gives the checker SIGNOFF OPEN: everything
+that fails stands in signoff/pending, namely slack (-16.4 ps setup at SS,
+-14.7 ps hold at FF on 264 endpoints), clocks (port skew 73.9 ps, clock-pin
+slew 75.7 ps at TT on 19 pins), two slew pins and static drop (0.91% /
+0.76%). Its drc, lvs and routing pass. The top's sign-off and the
+project's scripts were still running when these figures were written
 (runs/checker-run-37.rst).
 
 Run 35 (run 29's global route with the scaled repair stage of 2092cc6,
