@@ -155,11 +155,13 @@ Closed:
   run 35 after pass 27 and run 37 (the committed flow from a clean
   checkout) after pass 32.
 - `make handoff`: every hand-off view of both levels, read back once on
-  run 16's databases (runs/handoff-views.rst), built again on run 32's.
+  run 16's databases (runs/handoff-views.rst), built again on runs 32, 35
+  and 37.
 - A whole `signoff run` at both levels on run 35's databases (without
-  `--record`; runs/signoff.csv holds run 16's), as on run 32's before.
-  The checker's drc, lvs, routing and electrical checks pass there, and the
-  top's routing check. Passing at both levels in run 32:
+  `--record`), and on run 37's inside `make signoff` with `--record`
+  (runs/signoff.csv holds run 37's checker figures). The checker's drc,
+  lvs and routing checks pass in both, and the top's routing check in run
+  35. Passing at both levels in run 32:
   lock, design, bench, coverage, mutants, gatesim, equiv, rtl, size,
   placement, grid, macros, structure, crossings, power, parasitics,
   corners, sdc, constrained, exceptions, and lvs apart from its stale
