@@ -158,8 +158,12 @@ on the checker, with `--record`, took 2,206 s:
 Run 37's route is no better than run 35's on the clock tree and on hold,
 although its stage ended with more margin on its estimate. The scaled
 estimate is not yet a faithful stand-in for the route on the gated tree.
-The top's sign-off and the project's scripts were still running when
-this record was written.
+The top's sign-off (1,998 s) fails only its levels check, which waits on
+the checker's PASS, and two pending rows that nothing fails under any
+more: its drc passes with the two-cut queue vias of 8b77d32 (run 35 had
+459 M4.W.3 markers with the five-cut ones), and its routing check passes.
+The top's slack is +34.7 ps setup and +8.1 ps hold. The project's scripts
+were still running when this record was written.
 
 Run 38: an ECO round that routes only its changes
 -------------------------------------------------

@@ -21,17 +21,17 @@ dungloe,bench_engines,4
 dungloe,bench_fault_latency_cycles,8
 dungloe,bench_records_per_kcycle,3996
 dungloe,bench_shared_records_per_kcycle,996
-dungloe,cell_area_um2,921.325
+dungloe,cell_area_um2,938.092
 dungloe,core_area_um2,42552.1
 dungloe,die_area_um2,43686.8
-dungloe,excepted_endpoints,1852
+dungloe,excepted_endpoints,1854
 dungloe,exceptions,28
-dungloe,hold_slack_ns,-0.006002
+dungloe,hold_slack_ns,0.008143
 dungloe,max_delays_ns,10.333
 dungloe,period_ns,1.111
-dungloe,power_mw,1.86151
+dungloe,power_mw,117.308
 dungloe,rate_per_engine,999
-dungloe,setup_slack_ns,-0.000413
+dungloe,setup_slack_ns,0.034723
 dungloe,synth_cells,5108
-dungloe,timed_endpoints,9433
-dungloe,wire_length_um,46832.9
+dungloe,timed_endpoints,9436
+dungloe,wire_length_um,44578.6

@@ -32,9 +32,11 @@ pass 32 in 10,387 s at eight threads, and the whole flow step passed in
 that fails stands in signoff/pending, namely slack (-16.4 ps setup at SS,
 -14.7 ps hold at FF on 264 endpoints), clocks (port skew 73.9 ps, clock-pin
 slew 75.7 ps at TT on 19 pins), two slew pins and static drop (0.91% /
-0.76%). Its drc, lvs and routing pass. The top's sign-off and the
-project's scripts were still running when these figures were written
-(runs/checker-run-37.rst).
+0.76%). Its drc, lvs and routing pass. The top passes everything but its
+levels check, which waits on the checker: its drc passes with the
+two-cut queue vias of 8b77d32, and its slack is +34.7 ps setup and +8.1
+ps hold. The project's scripts were still running when these figures
+were written (runs/checker-run-37.rst).
 
 Run 35 (run 29's global route with the scaled repair stage of 2092cc6,
 less its second setup pass) went through every step of `make signoff`.
@@ -59,8 +61,8 @@ its first pass with DRT-1231 on one untouched register pin
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 900 MHz at SS, 5% OCV, 3% setup uncertainty | checker -9.9 ps in signoff's slack (7 endpoints, run 35); -16.4 ps on the flow's extraction (run 37); top +24.9 ps (run 35); flat -9.9 ps inside the checker (run 35) | runs 35, 37 |
-| hold | 8 ps at FF (14 ps inside the checker) | checker -10.4 ps at FF in signoff's slack (39 endpoints, run 35), -14.7 ps on the flow's extraction (run 37); top +8.4 ps (run 35); flat -4.4 ps at FF inside the checker (run 35) | runs 35, 37 |
+| clock | 900 MHz at SS, 5% OCV, 3% setup uncertainty | checker -9.9 ps in signoff's slack (7 endpoints, run 35); -16.4 ps in signoff's slack (5 endpoints, run 37); top +24.9 ps (run 35), +34.7 ps (run 37); flat -9.9 ps inside the checker (run 35) | runs 35, 37 |
+| hold | 8 ps at FF (14 ps inside the checker) | checker -10.4 ps at FF in signoff's slack (39 endpoints, run 35), -14.7 ps at FF in signoff's slack (264 endpoints, run 37); top +8.4 ps (run 35), +8.1 ps (run 37); flat -4.4 ps at FF inside the checker (run 35) | runs 35, 37 |
 | clock tree | signoff's clocks check, clock-pin slew at most 60 ps at TT | checker in signoff's clocks check (run 35): clock-pin slew passes, port skew 56.7 ps at SS against 55.6 ps (1 of 1,029 port registers); run 32 read 130.6 ps slew and 83.0 ps skew; the project's clock-slew script on run 35's final netlists and SPEF: 15 of 18,436 tree pins over 65 ps at SS (worst 103.4 ps at a clock gate), 4 at FF (run 32: 246 and 12) | run 35 |
 | fault latency | at most 9 cycles | 8 (bench_fault_latency_cycles) | bench, RTL of 81062a1 |
 | throughput | at least 995 records per 1,000 cycles per engine | 999 (3,996 for 4 engines) | bench run workload, RTL of 81062a1 |
@@ -70,7 +72,7 @@ its first pass with DRT-1231 on one untouched register pin
 | die | 1.6:1, at most 43,687 um2 | 264.384 x 165.24 um | run 2 |
 | routing layers | signals on M1 to M7 | M2 to M7, checked by the floorplan script | run 2 |
 | global route overflow | none | checker 36 after the first route of run 29 (49 in runs 27 and 28, 1,933 in run 16), 6 of them above the third pair; the incremental routes after repair print no figure; top 0 | runs 16, 27 to 29, 32 |
-| detailed route | no violation | checker 0 after pass 27 (run 35, 17,109 s at six threads) and after pass 32 (run 37, 10,387 s at eight threads); signoff's routing and drc checks pass at the checker (run 35); top 0, its routing check passes and its drc fails only M4.W.3 (459 markers of the five-cut queue vias, run 35) | runs 35, 37 |
+| detailed route | no violation | checker 0 after pass 27 (run 35, 17,109 s at six threads) and after pass 32 (run 37, 10,387 s at eight threads); signoff's routing and drc checks pass at the checker (runs 35 and 37); top 0, its routing and drc checks pass with the two-cut queue vias (run 37; run 35's five-cut vias gave 459 M4.W.3 markers) | runs 35, 37 |
 | static IR drop | 3% at 1.25x workload power (0.6% checker, 1.8% top in the limits) | signoff's ir at the workload's power: checker 0.76% VDD_CHK and 0.81% VSS (run 35; 1.87% and 1.72% in run 16), top 0.24% (run 32); the per-rail sums at 1.25x below are still run 16's | runs 16, 32, 35 |
 | unclamped checker outputs | none | 100 outputs, 100 clamps, on the final top (`make check-clamps`) | runs 32, 35 |
 | scan shift | every chain shifts | partition: 6 chains of 1,889 to 1,890 flops (11,337); top: those six and chains 6 of 930 and 7 of 156 (12,423 scan flops), all pass on the final netlists (`make check-scan`) | runs 32, 35 |
@@ -161,7 +163,7 @@ Closed:
   `--record`), and on run 37's inside `make signoff` with `--record`
   (runs/signoff.csv holds run 37's checker figures). The checker's drc,
   lvs and routing checks pass in both, and the top's routing check in run
-  35. Passing at both levels in run 32:
+  35, and the top's drc in run 37. Passing at both levels in run 32:
   lock, design, bench, coverage, mutants, gatesim, equiv, rtl, size,
   placement, grid, macros, structure, crossings, power, parasitics,
   corners, sdc, constrained, exceptions, and lvs apart from its stale
@@ -190,9 +192,6 @@ Open (each in signoff/pending or the runs table):
   (run 35, worst 103.4 ps at a clock gate), all inside the checker.
 - Flat timing over both levels fails inside the checker only (run 35:
   func -9.9 ps setup at SS and -4.4 ps hold at FF); func_chk_off passes.
-- The top's drc: 459 M4.W.3 markers on the pads of the queues' five-cut V4
-  arrays (run 35, run 29's floorplan); 8b77d32 gives them two cuts (design
-  review row 37), first judged by run 37's top.
 - The checker's static IR drop: 0.76% on VDD_CHK and 0.81% on VSS in
   signoff's ir on run 35 (at most 0.6%; 1.87% and 1.72% in run 16), worst
   at a register-tree buffer and a macro clock buffer; the per-rail sums at
