@@ -418,7 +418,7 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      - 1,309 slew, 1,250 hold buffers, 170 cells resized in the second setup pass
    * - 38 ECO round routing only its changes (`checker-run-37.rst`)
      - copy of run 35's route, scratch round at four threads
-     - repair and pass 0 of the detailed route in three forms, each stopped by DRT-1231 on one untouched register pin
+     - three route forms stopped by DRT-1231 on one untouched register pin; the fourth (its nets cleared too) routed to zero after pass 8, 5,099 s at four threads; -3.6 setup and +5.7 hold extracted (scratch timing)
      - -9.9 before, +10.4 on the repair's estimate
      - -
      - -10.4 before, +6.0 on the repair's estimate (298 hold buffers)

@@ -162,8 +162,11 @@ The top's sign-off (1,998 s) fails only its levels check, which waits on
 the checker's PASS, and two pending rows that nothing fails under any
 more: its drc passes with the two-cut queue vias of 8b77d32 (run 35 had
 459 M4.W.3 markers with the five-cut ones), and its routing check passes.
-The top's slack is +34.7 ps setup and +8.1 ps hold. The project's scripts
-were still running when this record was written.
+The top's slack is +34.7 ps setup and +8.1 ps hold. Of the project's scripts, scan shift, clamps, SLVT share (3.85%),
+utilization (59.77%), reset and power cycle pass; flat timing fails inside
+the checker (func setup -16.4 ps at SS, hold -8.7 ps at FF) and
+clock-slew finds 38 tree pins over 65 ps at SS (worst 96.1 ps at a
+dummy load, clkload382/A).
 
 Run 38: an ECO round that routes only its changes
 -------------------------------------------------
@@ -200,8 +203,14 @@ it rips up and reroutes that net around the new wires, and finds no
 access point for it even where pin access was computed for every
 instance ahead of the route. The retry that clears the named instance's
 nets did not run: it looked the instance up by its unescaped name and
-stopped. No form of the round has routed, so the checker's ECO repair
-stays off.
+stopped. A fourth form destroyed the wires of that instance's five nets
+ahead of the route (the round's 652 nets plus those): it passed pass 0
+and routed to zero violations after pass 8 (3,431, then 425, 129, 63,
+37, 34, 34, 0), in 5,099 s at four threads. Extracted in its own session,
+it reads setup -3.6 ps at SS (1 endpoint) and hold +5.7 ps at FF (no
+endpoint), against -9.9 ps and -10.4 ps before the round, in a scratch
+timing session (not the sign-off command). The round is not yet a flow
+stage, so the checker's ECO repair stays off.
 
 What was not run
 ----------------
