@@ -180,7 +180,20 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # spacing violations to VSS on M3 beside them, and with the straps at
 # 5.4 um the first pass of run 24 left 2,416 on M3 where the same flow with
 # 2.7 um left 4,378 (57,264 violations in all against 66,544).
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# Each M2 to M5 stack leaves a 0.09 um M3 pad under the strap's centre. The
+# kit sizes M3 shapes to whole tracks (0.09 um covers three), so a pad
+# centred on an M3 track (0.009 um offset, 0.036 um pitch) leaves the next
+# track free at the minimum spacing of 0.018 um. With the centres off the
+# tracks (VSS 3 nm, VDD_CHK 15 nm; spacing 0.072 um is not whole tracks),
+# the next track lies 3 to 15 nm from a pad: the detailed route's last
+# violations were there (run 41: one metal spacing from pass 20 to pass 42
+# to a VDD_CHK pad at x 201.2 um; run 37's last at pass 30, a short to
+# another). Both straps' centres now sit on M3 tracks, six tracks apart;
+# pdngen's offset places the first strap's centre from the core's left
+# edge, and the check after pdngen below fails on any pad off its track.
+set m5_centre [expr {0.009 + round(($core_left + 0.3 - 0.009) / 0.036) * 0.036}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.096 -pitch 5.4 \
+  -offset [format %.3f [expr {$m5_centre - $core_left}]]
 # M6 covers the banks too, because their M5 straps alone drop far too much
 # over 84 um, but sparsely: the rest of M6 over the bank row carries the
 # crossbar.
@@ -259,3 +272,24 @@ add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -off
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+
+# Every M3 pad of the core grid's stacks is centred on an M3 track.
+set pads 0
+foreach net_name {VDD_CHK VSS} {
+  foreach swire [[$chip findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M3"} {
+        continue
+      }
+      set centre [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      if {([$wire xMax] - [$wire xMin]) % 2 || ($centre - 9) % 36} {
+        error "floorplan: $net_name M3 pad at x [expr {$centre / 1000.0}] um is off the M3 tracks"
+      }
+      incr pads
+    }
+  }
+}
+if {$pads == 0} {
+  error "floorplan: no M3 pads found under the M5 straps"
+}
+puts "floorplan: $pads M3 pads, all on M3 tracks"
