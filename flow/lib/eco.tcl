@@ -69,7 +69,9 @@ set_global_routing_layer_adjustment M5-M7 0.10
 #   eco_route        "all": every signal net is routed again when any net
 #                    has lost its wires; "changed": the global router's
 #                    incremental mode is opened ahead of the edits and only
-#                    the changed nets are routed again
+#                    the changed nets are routed again; "none": no wire
+#                    changes, and the repair only swaps cells between the
+#                    kit's threshold voltages to mend setup
 #   eco_setup_margin, eco_hold_margin  the repair's margins in ps
 #   eco_edits        a proc run ahead of the repair (hand edits)
 # Routing every net again moves hold. On run 16's top the last round's
@@ -88,12 +90,13 @@ set eco_file [file join $flow_root $block eco.tcl]
 if {[file exists $eco_file]} {
   source $eco_file
 }
-if {$eco_route ni {all changed}} {
-  error "eco: eco_route is '$eco_route', not all or changed"
+if {$eco_route ni {all changed none}} {
+  error "eco: eco_route is '$eco_route', not all, changed or none"
 }
 set route_changed [expr {$eco_route eq "changed" && $mode eq $flow_mode}]
-if {$eco_route eq "changed" && $mode ne $flow_mode} {
-  error "eco: routing only the changed nets needs the round in the functional mode alone"
+set route_kept [expr {$eco_route eq "none"}]
+if {$eco_route in {changed none} && $mode ne $flow_mode} {
+  error "eco: eco_route $eco_route needs the round in the functional mode alone"
 }
 
 # The incremental global route is opened ahead of every edit, so that its
@@ -110,8 +113,47 @@ foreach instance [[ord::get_db_block] getInsts] {
   dict set before [$instance getName] [list [[$instance getMaster] getName] [$instance getLocation]]
 }
 
+# Each pin's net, for "none", which must leave every connection as it was.
+proc pin_nets {} {
+  set nets [dict create]
+  foreach instance [[ord::get_db_block] getInsts] {
+    foreach iterm [$instance getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set nets [$instance getName]/[[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+  }
+  return $nets
+}
+if {$route_kept} {
+  set nets_before [pin_nets]
+}
+
 eco_edits
-if {$eco_repair} {
+if {$eco_repair && $route_kept} {
+  # "none": the kit draws each cell's LVT, RVT and SLVT flavours alike but
+  # for their implant layers, so a swap keeps the cell's footprint, pins
+  # and wires. Every other move (sizing, buffering, pin swapping, cloning)
+  # is left out, and the check after the repair fails on any change but a
+  # swap. Hold is reported, not repaired: a hold buffer needs a route.
+  # The repair times the swapped cells' nets on placement estimates, which
+  # read about 19 ps better than their wires on run 37's route, so each
+  # round reads the extraction back (the wires have not changed) and the
+  # next round starts from it.
+  for {set round 1} {$round <= 4} {incr round} {
+    repair_setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+      -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
+    foreach corner {SS FF} {
+      read_spef -corner $corner $spef
+    }
+    set worst [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1] 0] slack]
+    puts [format "eco: threshold-voltage round %d: worst setup slack %.1f ps on the extraction" $round $worst]
+    if {$worst >= $eco_setup_margin / 2.0} {
+      break
+    }
+  }
+} elseif {$eco_repair} {
   if {$mode eq $flow_mode} {
     repair_design -slew_margin 20 -cap_margin 20
     if {$route_changed} {
@@ -130,19 +172,21 @@ rename design_is_routed {}
 rename flow_design_is_routed design_is_routed
 
 # LEGALIZATION
-# Only new and resized cells move.
-set locked {}
-foreach instance [[ord::get_db_block] getInsts] {
-  set name [$instance getName]
-  if {[$instance getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$instance getMaster] getName]} {
-    $instance setPlacementStatus LOCKED
-    lappend locked $instance
+# Only new and resized cells move. A round that keeps the route moves none.
+if {!$route_kept} {
+  set locked {}
+  foreach instance [[ord::get_db_block] getInsts] {
+    set name [$instance getName]
+    if {[$instance getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$instance getMaster] getName]} {
+      $instance setPlacementStatus LOCKED
+      lappend locked $instance
+    }
   }
-}
-legalize
-foreach instance $locked {
-  $instance setPlacementStatus PLACED
+  legalize
+  foreach instance $locked {
+    $instance setPlacementStatus PLACED
+  }
 }
 
 set changed {}
@@ -154,6 +198,31 @@ foreach instance [[ord::get_db_block] getInsts] {
   }
 }
 puts "eco: [llength $changed] instances new or changed in $mode"
+if {$route_kept} {
+  # Only threshold-voltage swaps: the same cell and size, the same place,
+  # the same instances and the same net on every pin.
+  set swaps 0
+  foreach instance $changed {
+    set name [$instance getName]
+    if {![dict exists $before $name]} {
+      error "eco: $name is new, in a round that keeps the route"
+    }
+    lassign [dict get $before $name] old_master old_location
+    set new_master [[$instance getMaster] getName]
+    if {$old_location ne [$instance getLocation]
+        || [regsub {_ASAP7_75t_(L|R|SL)$} $old_master {}] ne [regsub {_ASAP7_75t_(L|R|SL)$} $new_master {}]} {
+      error "eco: $name changed from $old_master to $new_master or moved, in a round that keeps the route"
+    }
+    incr swaps
+  }
+  if {[llength [[ord::get_db_block] getInsts]] != [dict size $before]} {
+    error "eco: the number of instances changed, in a round that keeps the route"
+  }
+  if {[pin_nets] ne $nets_before} {
+    error "eco: a pin's net changed, in a round that keeps the route"
+  }
+  puts "eco: $swaps threshold-voltage swaps, every wire kept"
+}
 
 # Hold as the repair leaves it, for comparison with the routed round.
 set hold_file [open $build_dir/reports/${stage}_${mode}_repaired_hold.txt w]
@@ -165,7 +234,7 @@ close $hold_file
 
 # The changed nets lose their stale wires, so the next session extracts
 # only what is still routed as it stands.
-foreach instance $changed {
+foreach instance [expr {$route_kept ? {} : $changed}] {
   foreach iterm [$instance getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -300,7 +369,7 @@ if {!$route_changed} {
 }
 
 # The routed round's timing, on the written database's own extraction.
-if {$mode eq $flow_mode && ($unrouted > 0 || $route_changed)} {
+if {$mode eq $flow_mode && ($unrouted > 0 || $route_changed || $route_kept)} {
   set spef $build_dir/$stage.spef
   file delete $spef
   extract_spef $build_dir/$stage.work.odb $spef $build_dir/logs/${stage}_routed_extract.log
