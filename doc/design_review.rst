@@ -419,18 +419,20 @@ recorded in the runs table.
        reach them.
      - serious
      - The repair stage keeps 10 ps more hold margin on the registers
-       below a clock gate, and the ECO round repairs what is left on the
-       route's extraction and routes only the nets it changes, clearing
-       the instance that DRT-1231 names and routing again. Open: whether
-       the route then ends without hold misses, and the round's route,
-       which stops about once per 500 changed instances.
+       below a clock gate. The ECO round that routed only its changes
+       stopped about once per 500 changed instances on DRT-1231, so the
+       checker's round now changes no wire and repairs no hold (row 44).
+       Open: 27 endpoints still miss by up to 9.6 ps once routed (run 43).
      - run 35's 39 misses timed on the estimate and on the extraction
        (10 to 26 ps lost each); run 38, the ECO round on a copy of run 35's
        route, repaired to +6.0 ps hold on its estimate and stopped in its
        route three times (runs/checker-run-37.rst); run 39, the round as a
        flow stage on run 37's route, 2,699 changes and five stops; run 41,
        the repair stage with the gated margin, 4,641 hold buffers and
-       +8.0 ps on its estimate (runs/checker-run-39.rst)
+       +8.0 ps on its estimate (runs/checker-run-39.rst); run 43 routed
+       with the margin: hold -9.6 ps at FF on 27 endpoints in sign-off
+       (run 37: -14.7 ps on 264), the round now mending setup only
+       (runs/checker-run-42.rst)
    * - 40
      - Registers on port paths below clock gates with subtrees of their
        own arrive late against the port registers' mean, from which the
@@ -442,8 +444,11 @@ recorded in the runs table.
        registers arrive more than 25 ps after their mean at SS up the
        tree, one buffer a round, at most two.
      - run 40 (runs/checker-run-39.rst): -59.4 to +58.6 ps before the
-       step, -56.6 to +43.5 ps after it on the tree stage's estimate. Open:
-       the routed figure.
+       step, -56.6 to +43.5 ps after it on the tree stage's estimate; run
+       43 (runs/checker-run-42.rst), routed with the repair stage's
+       changes: 82.9 ps at SS in sign-off, 212 of 1,028 registers over
+       (run 37: 73.9 ps, 12), worse. Open: which change moved it (run 42
+       has the repair stage's changes without this step).
    * - 41
      - Clock nets whose driver is already at the largest size stay over
        the slew target: upper-tree nets of 15 to 18 leaf buffers and
@@ -454,4 +459,54 @@ recorded in the runs table.
      - The repair stage splits each such net once, with a BUFx12 at the
        midpoint between the driver and the far half of its loads.
      - run 41 (runs/checker-run-39.rst): 5 nets over 50 ps after the
-       sizing rounds, 26 split. Open: the routed figure.
+       sizing rounds, 26 split; run 43 routed (runs/checker-run-42.rst):
+       clock-pin slew 62.6 ps at TT on 17 of 11,337 pins in sign-off (run
+       37: 75.7 ps on 19), still over 60 ps.
+   * - 42
+     - The M2 to M5 stacks under the partition's M5 straps leave a 0.09 um
+       M3 pad each, 3 nm (VSS) and 15 nm (VDD_CHK) off the M3 tracks, so
+       the next track's wire lies 3 to 15 nm from the pad, under the
+       0.018 um minimum spacing. The detailed route's last violations sat
+       there: run 41 held one metal spacing to a VDD_CHK pad from pass 20
+       to pass 42, run 37's last at pass 30 was a short to another, and
+       44 of the 276 violations in run 41's report after pass 10 involve
+       a supply net (33 on M3, 10 on M4).
+     - moderate
+     - The straps' centres sit on M3 tracks (offset snapped, spacing
+       0.096 um, six tracks between the two nets), so a pad covers three
+       tracks and leaves the next at the minimum spacing; the floorplan
+       stage fails on any pad off its track.
+     - floorplan stage from synthesis: 15,270 pads, all on tracks; with
+       the offset 12 nm off, the stage stops. Run 42 (runs/checker-run-42.rst):
+       run 41's repair database with the grid rebuilt, routed: 14 of 400
+       violations after pass 10 involve a supply net (run 41: 44 of 276).
+   * - 43
+     - rpt_ready has no port buffer: buffer_ports passes over it, since the
+       functional SDC holds it at 1, and the port drives the wire to its
+       only load itself (run 37: 428.6 ps of slew at the port and 597.3 ps
+       at the load at SS in sign-off, over the 320 ps limit; the checker's
+       electrical row). Setup repair at placement also removes port
+       buffers (five in run 45).
+     - moderate
+     - The placement stage gives every signal port but the scan ports a
+       port buffer, puts back at its port each one that repair removed,
+       and fails if one is missing. Leaving buffer removal out of setup
+       repair did not keep them, and dont_touch buffers stopped
+       timing-driven placement with RSZ-3006.
+     - run 45 (runs/checker-run-42.rst): 668 port buffers, 2 added, 5 put
+       back, setup met; the earlier form stopped on the check. Open: the
+       routed electrical figure.
+   * - 44
+     - The ECO round that routes only its changes stops on DRT-1231 about
+       once per 500 changed instances (run 39: five stops in five tries of
+       24 to 26 minutes each), which a closing run cannot afford.
+     - serious
+     - The partition's round changes no wire: it mends setup by swapping
+       cells between the kit's threshold voltages, whose layouts differ
+       only in their implant layers, reads the extraction back after each
+       repair, and fails on any change but a swap. Hold is left to the
+       repair stage's margin below the clock gates.
+     - run 44 on run 37's route (runs/checker-run-42.rst): setup -16.4 ps
+       (5 endpoints) to +20.1 ps on the extraction with 50 swaps in two
+       rounds; hold -14.7 ps unchanged; a resize in the round stops it;
+       run 43: -8.3 ps to +20.3 ps in sign-off's slack with 46 swaps

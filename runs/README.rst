@@ -452,6 +452,42 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      - -
      - -
      - 5 clock nets over 50 ps after sizing (run 37: 27), 26 split
+   * - 42 run 41 with the grid's M3 pads on M3 tracks (`checker-run-42.rst`)
+     - run 41's repair database, grid rebuilt by 39e788f's commands (scratch), route stage's commands at seven threads, bound 34 passes
+     - detailed route, under way at landing
+     - -
+     - -
+     - -
+     - -
+     - 400 after pass 10 (14 with a supply net; run 41: 276 and 44), 96 after pass 17
+     - -
+   * - 43 run 40's repair database routed again (`checker-run-42.rst`)
+     - `make route-checker THREADS=7` (bound 21 passes), `make final-checker THREADS=7` with c06e10d's ECO round, `signoff run --only slack,clocks,electrical`
+     - route, ECO round, final; sign-off's timing groups
+     - -8.3 extracted before the round, +20.3 after 46 swaps (signoff's slack)
+     - 0 after the round
+     - -9.6 at FF, 27 endpoints (signoff's slack; run 37: -14.7, 264)
+     - -
+     - 1 left after pass 21 (a VSS pad of the old grid), 13,861 s
+     - port skew 82.9 ps at SS, 212 of 1,028 over (run 37: 73.9, 12); clock-pin slew 62.6 ps at TT on 17 pins (run 37: 75.7, 19)
+   * - 44 ECO round that keeps the route, on run 37's route (`checker-run-42.rst`)
+     - c06e10d's ECO session by hand, one thread, copy of run 37's routed database
+     - ECO round
+     - -16.4 before, +1.0 after round 1, +20.1 after round 2 (extracted)
+     - 0
+     - -14.7 unchanged
+     - -
+     - every wire kept (50 swaps)
+     - -
+   * - 45 floorplan and placement from synthesis (`checker-run-42.rst`)
+     - `make place-checker THREADS=1`, floorplan of 39e788f, placement of 86e1b15
+     - placement
+     - 0 failing at placement
+     - 0
+     - -
+     - -
+     - -
+     - 15,270 M3 pads on tracks; 668 port buffers (2 added, 5 put back)
 
 Run 4's repair_timing table::
 

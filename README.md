@@ -59,30 +59,34 @@ the nets it changed, but each of three forms of that route stopped after
 its first pass with DRT-1231 on one untouched register pin
 (runs/checker-run-37.rst).
 
-Since then (runs 39 to 41, runs/checker-run-39.rst) the flow has gained,
-at the checker: a tree-stage step that moves the clock gates of late port
-registers up the tree (run 40: port registers -56.6 to +43.5 ps from their
-mean at SS on the tree stage's estimate, from -59.4 / +58.6 ps); a
-repair-stage split of clock nets whose driver is at the largest size (run
-41: 5 nets over 50 ps on the router's estimate, from 27); 10 ps more hold
-margin at that stage for registers below a clock gate (run 41: 4,641 hold
-buffers, +8.0 ps hold and +29.8 ps setup on its estimate); and an ECO
-round with its repair on that routes only the nets it changes. On run 37's
-route that round repaired to +20.3 ps setup and +10.0 ps hold on its
-estimate with 2,699 changes, and its detailed route stopped five times with
-DRT-1231, each time on a different changed register pin (run 39); the
-round now clears the named instance's nets and routes again, up to ten
-times. None of these changes has been routed to the end yet: runs 40 and
-41 were in their detailed routes when these figures were written.
+Since then (runs 39 to 45, runs/checker-run-39.rst and
+runs/checker-run-42.rst) the checker's flow has gained: a tree-stage step
+that moves the clock gates of late port registers up the tree; a
+repair-stage split of clock nets whose driver is at the largest size and
+10 ps more hold margin there below the clock gates; an ECO round that
+keeps every wire and mends setup by threshold-voltage swaps alone
+(c06e10d; the round that routed its changes stopped on DRT-1231 five
+times on run 37's route, run 39); M5 straps whose M2 to M5 stacks leave
+their M3 pads on the M3 tracks (39e788f; the routes' last violations sat
+beside those pads); and a port buffer on every signal port but the scan
+ports, put back where repair removes it (86e1b15; run 37's rpt_ready had
+none). Run 43 routed run 40's repair database again and went through the
+new ECO round and sign-off's timing groups: setup is met (+20.3 ps at SS
+after 46 swaps), hold misses by 9.6 ps at FF on 27 endpoints (run 37: 264),
+clock-pin slew reads 62.6 ps at TT on 17 pins (run 37: 75.7 ps on 19), and
+port skew is worse, 82.9 ps with 212 of 1,028 port registers over (run 37:
+73.9 ps, 12). The grid and port-buffer changes have not been through a
+whole flow yet: run 42 (run 41 with the grid rebuilt) was still routing
+when these figures were written.
 `make signoff` now runs the two sign-off runs and the project's checks
 side by side once the flow is done (run 37 spent 7,816 s on them one
 after another).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 900 MHz at SS, 5% OCV, 3% setup uncertainty | checker -9.9 ps in signoff's slack (7 endpoints, run 35); -16.4 ps in signoff's slack (5 endpoints, run 37); top +24.9 ps (run 35), +34.7 ps (run 37); flat -9.9 ps inside the checker (run 35) | runs 35, 37 |
-| hold | 8 ps at FF (14 ps inside the checker) | checker -10.4 ps at FF in signoff's slack (39 endpoints, run 35), -14.7 ps at FF in signoff's slack (264 endpoints, run 37); top +8.4 ps (run 35), +8.1 ps (run 37); flat -4.4 ps at FF inside the checker (run 35) | runs 35, 37 |
-| clock tree | signoff's clocks check, clock-pin slew at most 60 ps at TT | checker in signoff's clocks check (run 35): clock-pin slew passes, port skew 56.7 ps at SS against 55.6 ps (1 of 1,029 port registers); run 32 read 130.6 ps slew and 83.0 ps skew; the project's clock-slew script on run 35's final netlists and SPEF: 15 of 18,436 tree pins over 65 ps at SS (worst 103.4 ps at a clock gate), 4 at FF (run 32: 246 and 12) | run 35 |
+| clock | 900 MHz at SS, 5% OCV, 3% setup uncertainty | checker -9.9 ps in signoff's slack (7 endpoints, run 35); -16.4 ps in signoff's slack (5 endpoints, run 37); +20.3 ps in signoff's slack after the ECO round's swaps (run 43, -8.3 ps before); top +24.9 ps (run 35), +34.7 ps (run 37); flat -9.9 ps inside the checker (run 35) | runs 35, 37, 43 |
+| hold | 8 ps at FF (14 ps inside the checker) | checker -10.4 ps at FF in signoff's slack (39 endpoints, run 35), -14.7 ps at FF in signoff's slack (264 endpoints, run 37), -9.6 ps (27 endpoints, run 43); top +8.4 ps (run 35), +8.1 ps (run 37); flat -4.4 ps at FF inside the checker (run 35) | runs 35, 37, 43 |
+| clock tree | signoff's clocks check, clock-pin slew at most 60 ps at TT | checker in signoff's clocks check: run 43 clock-pin slew 62.6 ps at TT on 17 of 11,337 pins, port skew 82.9 ps at SS (212 of 1,028 port registers over); run 37 75.7 ps on 19 pins and 73.9 ps (12 over); run 35: clock-pin slew passes, port skew 56.7 ps at SS against 55.6 ps (1 of 1,029 port registers); run 32 read 130.6 ps slew and 83.0 ps skew; the project's clock-slew script on run 35's final netlists and SPEF: 15 of 18,436 tree pins over 65 ps at SS (worst 103.4 ps at a clock gate), 4 at FF (run 32: 246 and 12) | runs 35, 37, 43 |
 | fault latency | at most 9 cycles | 8 (bench_fault_latency_cycles) | bench, RTL of 81062a1 |
 | throughput | at least 995 records per 1,000 cycles per engine | 999 (3,996 for 4 engines) | bench run workload, RTL of 81062a1 |
 | instances | about 50,000 | 48,946 checker cells at synthesis; 65,827 + 6,795 standard cells at final without taps and fill (run 35, `make check-slvt`) | runs 35, 37 |
@@ -198,22 +202,21 @@ Closed:
   both levels and these checks.
 
 Open (each in signoff/pending or the runs table):
-- The checker's slack on its route: run 35 reads -9.9 ps setup at SS (7
-  endpoints) and -10.4 ps hold at FF (39) in signoff's slack, and run 37
-  (the committed flow from a clean checkout) -16.4 ps and -14.7 ps in
-  signoff's slack. The ECO round's repair is now on at the checker and
-  routes only the nets it changes; on run 37's route its detailed route
-  stopped five times with DRT-1231 (run 39, 2,699 changes), and the repair
-  stage's new hold margin below the clock gates, which is to leave the
-  round fewer changes, has not been routed to the end (run 41).
-- The checker's port skew: 73.9 ps at SS against 55.6 ps, 12 of 1,028
-  port registers (run 37; 56.7 ps in run 35); the tree stage's new step
-  (run 40) has not been routed to the end.
-- Clock-pin slew: 19 clock pins over 60 ps at TT in signoff's clocks check
-  (run 37, worst 75.7 ps at a clock gate), and in the project's script 38
-  tree pins over 65 ps at SS (run 37, worst 96.1 ps; run 35: 15), all
-  inside the checker; the repair stage's split of clock nets (run 41) has
-  not been routed to the end.
+- The checker's slack on its route: run 43 meets setup after the ECO
+  round's threshold-voltage swaps (+20.3 ps at SS in signoff's slack) and
+  misses hold by 9.6 ps at FF on 27 endpoints (run 37: -16.4 ps setup and
+  -14.7 ps hold on 264). The ECO round keeps every wire, so it repairs no
+  hold; a round that routed its changes stopped on DRT-1231 (run 39).
+- The checker's port skew: 82.9 ps at SS against 55.6 ps on 212 of 1,028
+  port registers in run 43, which carries the tree stage's port-register
+  step (run 37: 73.9 ps on 12); not yet known which change made it worse.
+- Clock-pin slew: 17 clock pins over 60 ps at TT in signoff's clocks check
+  (run 43, worst 62.6 ps; run 37: 19, 75.7 ps); the project's script last
+  ran on run 37 (38 tree pins over 65 ps at SS, worst 96.1 ps).
+- The checker's electrical check: rpt_ready and its load over 320 ps (run
+  43); the port buffer that 86e1b15 gives it has not been routed yet.
+- The grid of 39e788f and the placement of 86e1b15 have not been through
+  a whole flow; run 42 (the grid alone) was still routing.
 - Flat timing over both levels fails inside the checker only (run 35:
   func -9.9 ps setup at SS and -4.4 ps hold at FF); func_chk_off passes.
 - The checker's static IR drop: 0.76% on VDD_CHK and 0.81% on VSS in
@@ -223,10 +226,9 @@ Open (each in signoff/pending or the runs table):
 - The top's levels check waits on a passing run of the checker.
 - Records of a task still queued on its old core after a migration are not
   ordered (specification, section Open limitations).
-- CI: the check on main at 03921f9 passed in 1,381 s (8b77d32 on a clean
-  clone with an empty HOME: 9 passed in 1,693 s, beside two detailed
-  routes), still above its 20-minute aim, with the partition's placement
-  and the early check on it as the critical path.
+- CI: the check on main at bc92a28 passed in 1,426 s (03921f9: 1,381 s),
+  still above its 20-minute aim, with the partition's placement and the
+  early check on it as the critical path.
 
 ## Tools
 
