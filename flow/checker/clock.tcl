@@ -516,66 +516,6 @@ puts "clock: [dict size $port_groups] clock gates of trace input registers"
 set feed_distance_um 20.0
 set feed_buffers [dict create]
 set feed_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-# Moves a clock gate up the tree by one buffer: its clock input, or its
-# feed buffer's, goes to the net above its driver. Returns 1 if it moved.
-proc move_gate_up {gate_name} {
-  global chip feed_buffers feed_master feed_distance_um
-  set gate [$chip findInst $gate_name]
-  if {[dict exists $feed_buffers $gate_name]} {
-    set feed [dict get $feed_buffers $gate_name]
-    set clock_in [$feed findITerm A]
-  } else {
-    set feed ""
-    set clock_in [$gate findITerm CLK]
-  }
-  set driver [[$clock_in getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    return 0
-  }
-  set parent [[[$driver getInst] findITerm A] getNet]
-  if {[llength [$parent getBTerms]]} {
-    return 0
-  }
-  set parent_driver [$parent getFirstOutput]
-  if {$parent_driver eq "NULL"} {
-    return 0
-  }
-  lassign [iterm_centre $parent_driver] px py
-  $clock_in disconnect
-  $clock_in connect $parent
-  if {$feed ne ""} {
-    $feed setLocation $px $py
-  } else {
-    lassign [iterm_centre [$gate findITerm CLK]] gx gy
-    if {(abs($gx - $px) + abs($gy - $py)) > [um $feed_distance_um]} {
-      set feed [odb::dbInst_create $chip $feed_master "clkbuf_feed_[dict size $feed_buffers]"]
-      set feed_net [odb::dbNet_create $chip "clknet_feed_[dict size $feed_buffers]"]
-      $feed_net setSigType CLOCK
-      [$feed findITerm A] connect $parent
-      [$feed findITerm Y] connect $feed_net
-      set gate_clock [$gate findITerm CLK]
-      $gate_clock disconnect
-      $gate_clock connect $feed_net
-      $feed setLocation $px $py
-      $feed setPlacementStatus PLACED
-      dict set feed_buffers $gate_name $feed
-    }
-  }
-  return 1
-}
-
-# The clock gate above a register, through buffers only, or "".
-proc register_gate {register} {
-  set driver [[[$register findITerm CLK] getNet] getFirstOutput]
-  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-  }
-  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
-    return ""
-  }
-  return [[$driver getInst] getName]
-}
-
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   set moved 0
@@ -584,92 +524,45 @@ for {set round 0} {$round < 6} {incr round} {
     set late [expr {[mean_arrival [dict values $pins]] - $register_arrival}]
     set worst [expr {max($worst, $late)}]
     if {$late <= 0.0} continue
-    incr moved [move_gate_up $gate_name]
+    set gate [$chip findInst $gate_name]
+    if {[dict exists $feed_buffers $gate_name]} {
+      set feed [dict get $feed_buffers $gate_name]
+      set clock_in [$feed findITerm A]
+    } else {
+      set feed ""
+      set clock_in [$gate findITerm CLK]
+    }
+    set driver [[$clock_in getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set parent [[[$driver getInst] findITerm A] getNet]
+    if {[llength [$parent getBTerms]]} continue
+    set parent_driver [$parent getFirstOutput]
+    if {$parent_driver eq "NULL"} continue
+    lassign [iterm_centre $parent_driver] px py
+    $clock_in disconnect
+    $clock_in connect $parent
+    if {$feed ne ""} {
+      $feed setLocation $px $py
+    } else {
+      lassign [iterm_centre [$gate findITerm CLK]] gx gy
+      if {(abs($gx - $px) + abs($gy - $py)) > [um $feed_distance_um]} {
+        set feed [odb::dbInst_create $chip $feed_master "clkbuf_feed_[dict size $feed_buffers]"]
+        set feed_net [odb::dbNet_create $chip "clknet_feed_[dict size $feed_buffers]"]
+        $feed_net setSigType CLOCK
+        [$feed findITerm A] connect $parent
+        [$feed findITerm Y] connect $feed_net
+        set gate_clock [$gate findITerm CLK]
+        $gate_clock disconnect
+        $gate_clock connect $feed_net
+        $feed setLocation $px $py
+        $feed setPlacementStatus PLACED
+        dict set feed_buffers $gate_name $feed
+      }
+    }
+    incr moved
   }
   puts [format "clock: input-register gates up to %.1f ps late at FF, %d moved up one buffer, %d fed by their own buffer" \
     $worst $moved [dict size $feed_buffers]]
-  if {$moved == 0} break
-}
-
-# PORT REGISTER SKEW
-# Sign-off holds every register on a port path within 5% of the period
-# (55.6 ps) of the port registers' mean clock arrival, at every corner. In
-# run 37 twelve of 1,028 were over at SS, up to 73.9 ps late: task-state
-# entries and configuration write registers below clock gates with two
-# subtree levels of their own. This stage's placement estimate had shown
-# them 52 to 62 ps late at SS, and routing took up to 26 ps more. Each
-# gate whose port registers reach more than 25 ps past the mean at SS
-# moves up the tree one buffer a round, as the input-register gates do.
-set port_skew_budget_ps 25.0
-set port_path_registers [dict create]
-# The scan enable is held in the functional mode that sign-off times, and
-# the flow frees it (free_scan_enable), so it is left out here.
-set port_inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ne "scan_en"} {
-    lappend port_inputs $port
-  }
-}
-foreach path [find_timing_paths -path_delay max -from $port_inputs -group_path_count 100000 -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
-  if {[get_property $pin is_port]} continue
-  set cell [get_cells -of_objects $pin]
-  dict set port_path_registers [get_full_name $cell] $cell
-}
-foreach path [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
-  set pin [get_property $path startpoint]
-  if {[get_property $pin is_port]} continue
-  set cell [get_cells -of_objects $pin]
-  dict set port_path_registers [get_full_name $cell] $cell
-}
-set port_clock_pins {}
-set skew_groups [dict create]
-dict for {name cell} $port_path_registers {
-  set register [sta::sta_to_db_inst $cell]
-  if {![string match *DF* [[$register getMaster] getName]]} continue
-  set clock_pin [get_pins -of_objects $cell -filter "direction == input && is_clock"]
-  if {[llength $clock_pin] != 1} continue
-  lappend port_clock_pins $clock_pin
-  set gate [register_gate $register]
-  if {$gate ne ""} {
-    dict lappend skew_groups $gate $clock_pin
-  }
-}
-puts "clock: [llength $port_clock_pins] registers on port paths, [dict size $skew_groups] clock gates above them"
-# A gate moves up at most two buffers.
-set skew_moves [dict create]
-foreach gate_name [dict keys $skew_groups] {
-  dict set skew_moves $gate_name 0
-}
-for {set round 0} {$round < 6} {incr round} {
-  estimate_parasitics -placement
-  set total 0.0
-  set worst_late -1e9
-  set worst_early 1e9
-  foreach pin $port_clock_pins {
-    set arrival [get_property $pin arrival_max_rise]
-    set total [expr {$total + $arrival}]
-  }
-  set mean [expr {$total / [llength $port_clock_pins]}]
-  foreach pin $port_clock_pins {
-    set arrival [get_property $pin arrival_max_rise]
-    set worst_late [expr {max($worst_late, $arrival - $mean)}]
-    set worst_early [expr {min($worst_early, $arrival - $mean)}]
-  }
-  set moved 0
-  dict for {gate_name pins} $skew_groups {
-    set latest -1e9
-    foreach pin $pins {
-      set latest [expr {max($latest, [get_property $pin arrival_max_rise] - $mean)}]
-    }
-    if {$latest > $port_skew_budget_ps && [dict get $skew_moves $gate_name] < 2} {
-      set step [move_gate_up $gate_name]
-      dict set skew_moves $gate_name [expr {$step ? [dict get $skew_moves $gate_name] + 1 : 2}]
-      incr moved $step
-    }
-  }
-  puts [format "clock: port registers %+.1f to %+.1f ps from their mean at SS, %d gates moved up one buffer" \
-    $worst_early $worst_late $moved]
   if {$moved == 0} break
 }
 legalize
