@@ -447,8 +447,9 @@ recorded in the runs table.
        step, -56.6 to +43.5 ps after it on the tree stage's estimate; run
        43 (runs/checker-run-42.rst), routed with the repair stage's
        changes: 82.9 ps at SS in sign-off, 212 of 1,028 registers over
-       (run 37: 73.9 ps, 12), worse. Open: which change moved it (run 42
-       has the repair stage's changes without this step).
+       (run 37: 73.9 ps, 12), worse; run 42, the same repair-stage changes
+       without the step: 72.7 ps, 32 over. The step is reverted (8b5f4bf),
+       and the row stays open.
    * - 41
      - Clock nets whose driver is already at the largest size stay over
        the slew target: upper-tree nets of 15 to 18 leaf buffers and
@@ -479,7 +480,11 @@ recorded in the runs table.
      - floorplan stage from synthesis: 15,270 pads, all on tracks; with
        the offset 12 nm off, the stage stops. Run 42 (runs/checker-run-42.rst):
        run 41's repair database with the grid rebuilt, routed: 14 of 400
-       violations after pass 10 involve a supply net (run 41: 44 of 276).
+       violations after pass 10 involve a supply net (run 41: 44 of 276);
+       2 held from pass 27 to pass 34, one a wire end 14 nm below a VSS
+       pad on the pad's own track, one an M2 short between signals. Open:
+       the last violations at the pads' ends, which the passes do not
+       clear.
    * - 43
      - rpt_ready has no port buffer: buffer_ports passes over it, since the
        functional SDC holds it at 1, and the port drives the wire to its

@@ -436,7 +436,7 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      - 2,699 instances new or changed, 5,381 nets to route
    * - 40 tree stage with the port-register step, repair stage of 0c83fdb (`checker-run-39.rst`)
      - `make repair-checker THREADS=4`, copy of run 37's build folder (placement of run 37)
-     - repair stage, route under way at landing
+     - repair stage; that route lost, routed again as run 43
      - -61.6 at global route (run 37: -156.9), +30.0 after the repair stage
      - -3.52 at global route
      - 3,647 tree-stage hold buffers; 6,295 at the repair stage, +8.0 on its estimate
@@ -445,7 +445,7 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      - port registers -56.6 to +43.5 ps from their mean at SS on the tree stage's estimate (from -59.4 / +58.6)
    * - 41 repair stage with split clock nets and hold margin below the gates (`checker-run-39.rst`)
      - `make repair-checker THREADS=4`, copy of run 37's build folder (tree and global route of run 37)
-     - repair stage; route under way at landing
+     - repair stage; that route lost (it held 1 violation from pass 20 to 42), routed again with the grid rebuilt as run 42
      - +29.8 on the router's estimate
      - 0
      - +8.0 on the estimate, 4,641 hold buffers (run 37: 1,250)
@@ -454,13 +454,13 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      - 5 clock nets over 50 ps after sizing (run 37: 27), 26 split
    * - 42 run 41 with the grid's M3 pads on M3 tracks (`checker-run-42.rst`)
      - run 41's repair database, grid rebuilt by 39e788f's commands (scratch), route stage's commands at seven threads, bound 34 passes
-     - detailed route, under way at landing
+     - detailed route (bound 34 passes), ECO round, final; sign-off's timing groups
+     - -26.1 extracted before the round, +18.7 after 88 swaps (signoff's slack)
+     - 0 after the round
+     - -8.3 at FF, 38 endpoints (signoff's slack)
      - -
-     - -
-     - -
-     - -
-     - 400 after pass 10 (14 with a supply net; run 41: 276 and 44), 96 after pass 17
-     - -
+     - 400 after pass 10 (14 with a supply net; run 41: 276 and 44); 2 from pass 27 to pass 34 (a wire end under a VSS pad, an M2 short), 17,833 s
+     - port skew 72.7 ps at SS, 32 of 1,028 over; clock-pin slew 63.9 ps at TT on 17 pins; 17 slew pins over 320 ps at SS
    * - 43 run 40's repair database routed again (`checker-run-42.rst`)
      - `make route-checker THREADS=7` (bound 21 passes), `make final-checker THREADS=7` with c06e10d's ECO round, `signoff run --only slack,clocks,electrical`
      - route, ECO round, final; sign-off's timing groups

@@ -69,12 +69,38 @@ beside run 43, bounded at 34 passes:
      - 96
 
 After pass 10, 14 of run 42's 400 violations involve a supply net (9 on
-M3, 5 on M4), against 44 of 276 in run 41; the M3 ones left are end-of-line
-and spacing at the pads' short ends, not their sides. The signal-to-signal
-violations are more and the passes slower in the middle of the route.
-Whether the route ends without a stuck pad violation was not known when
-this record was written (96 violations after pass 17, four and a half
-hours after its start).
+M3, 5 on M4), against 44 of 276 in run 41. The signal-to-signal
+violations were more and the middle passes slower. The route reached 4
+violations after pass 24 and held 2 from pass 27 to its bound, pass 34
+(17,833 s at seven threads):
+
+* a metal spacing of 14 nm between a signal wire's end and the bottom
+  edge of a VSS pad on the same M3 track (x 233.36 um, y 34.53 um): the
+  pads' sides are clean now, their ends are not;
+* an M2 short between two signal nets above the third queue pair
+  (x 205.1 um, y 49.0 um).
+
+So the aligned pads removed the side spacings, but the route still ends
+with violations that its passes do not clear, as runs 36, 41 and 43 did.
+
+Then, in a worktree of run 41's flow with c06e10d's ECO round, the route
+stage's stamp written by hand for this scratch run, `make final-checker
+THREADS=7` and `signoff run signoff/checker.toml --only
+slack,clocks,electrical`:
+
+* extracted before the round: setup -26.1 ps (8 endpoints); round 1
+  -1.1 ps, round 2 +18.7 ps, 88 swaps, every wire kept (694 s);
+* signoff's slack: setup met (+18.7 ps at SS); hold -8.3 ps at FF on 38
+  endpoints and -2.7 ps at TT on 1;
+* signoff's clocks: port skew 72.7 ps at SS, 32 of 1,028 port registers
+  over 55.6 ps (worst cfg_bank_wdata[159] at 498.3 ps against a mean of
+  425.6 ps), TT passes; clock-pin slew 63.9 ps at TT on 17 pins;
+* signoff's electrical: 17 pins over 320 ps at SS (rpt_ready and its
+  load, then wire ends near 345 ps), 3 at TT and FF.
+
+Runs 42 and 43 share the repair stage's changes and differ in the tree
+stage's port-register step: without it 72.7 ps and 32 registers over,
+with it 82.9 ps and 212. The step is reverted (8b5f4bf).
 
 Run 43: run 40's repair database routed again, through the ECO round and sign-off's timing
 ---------------------------------------------------------------------------------------------
@@ -107,10 +133,10 @@ only) and `signoff run signoff/checker.toml --only slack,clocks,electrical`:
   and 590.0 ps) and one pin at 320.4 ps; this database predates run 45's
   port buffers.
 
-The port skew is worse than run 37's, on many more registers. Run 43
-carries both the tree stage's port-register step and the repair stage's
-changes, so this run alone does not say which moved it; run 42 (no
-port-register step) would, once routed and timed.
+The port skew is worse than run 37's, on many more registers. Run 42
+above, with the same repair-stage changes and without the tree stage's
+port-register step, reads 72.7 ps with 32 registers over, so the step is
+what widened it.
 
 Run 44: an ECO round that keeps the route
 -----------------------------------------
@@ -177,8 +203,7 @@ of 39e788f and the placement stage of 86e1b15 (1,027 s for placement):
 What was not run
 ----------------
 
-* Run 42's route had not ended when this record was written; neither the
-  ECO round nor sign-off has run on it.
+* Run 42's two remaining violations were not repaired.
 * Runs 42 and 43 ran their grids and tree stages as the runs they start
   from did: neither is the committed flow of 86e1b15 from synthesis, and
   no `make signoff` ran on these commits. Sign-off ran only its slack,

@@ -60,8 +60,7 @@ its first pass with DRT-1231 on one untouched register pin
 (runs/checker-run-37.rst).
 
 Since then (runs 39 to 45, runs/checker-run-39.rst and
-runs/checker-run-42.rst) the checker's flow has gained: a tree-stage step
-that moves the clock gates of late port registers up the tree; a
+runs/checker-run-42.rst) the checker's flow has gained: a
 repair-stage split of clock nets whose driver is at the largest size and
 10 ps more hold margin there below the clock gates; an ECO round that
 keeps every wire and mends setup by threshold-voltage swaps alone
@@ -75,9 +74,12 @@ new ECO round and sign-off's timing groups: setup is met (+20.3 ps at SS
 after 46 swaps), hold misses by 9.6 ps at FF on 27 endpoints (run 37: 264),
 clock-pin slew reads 62.6 ps at TT on 17 pins (run 37: 75.7 ps on 19), and
 port skew is worse, 82.9 ps with 212 of 1,028 port registers over (run 37:
-73.9 ps, 12). The grid and port-buffer changes have not been through a
-whole flow yet: run 42 (run 41 with the grid rebuilt) was still routing
-when these figures were written.
+73.9 ps, 12). Run 42 (run 41's repair database with the grid rebuilt, the
+same repair-stage changes without the tree stage's port-register step)
+reads 72.7 ps with 32 over, so that step (054fe8c) is reverted (8b5f4bf);
+its hold misses by 8.3 ps on 38 endpoints, and its route held 2 violations
+from pass 27 to its bound. The grid and port-buffer changes have not been
+through a whole flow yet.
 `make signoff` now runs the two sign-off runs and the project's checks
 side by side once the flow is done (run 37 spent 7,816 s on them one
 after another).
@@ -207,9 +209,12 @@ Open (each in signoff/pending or the runs table):
   misses hold by 9.6 ps at FF on 27 endpoints (run 37: -16.4 ps setup and
   -14.7 ps hold on 264). The ECO round keeps every wire, so it repairs no
   hold; a round that routed its changes stopped on DRT-1231 (run 39).
-- The checker's port skew: 82.9 ps at SS against 55.6 ps on 212 of 1,028
-  port registers in run 43, which carries the tree stage's port-register
-  step (run 37: 73.9 ps on 12); not yet known which change made it worse.
+- The checker's port skew: 72.7 ps at SS against 55.6 ps on 32 of 1,028
+  port registers (run 42; run 37: 73.9 ps on 12); the tree stage's
+  port-register step made it worse (run 43: 82.9 ps on 212) and is
+  reverted.
+- The checker's detailed route ends with violations its passes do not
+  clear (run 42: 2 from pass 27 to pass 34; runs 41 and 43: 1).
 - Clock-pin slew: 17 clock pins over 60 ps at TT in signoff's clocks check
   (run 43, worst 62.6 ps; run 37: 19, 75.7 ps); the project's script last
   ran on run 37 (38 tree pins over 65 ps at SS, worst 96.1 ps).
