@@ -217,8 +217,9 @@ recorded in the runs table.
        stopped or its queue overrun.
      - serious
      - rst_core_n also resets the fabric's stream ends, both sides start with
-       no credits, and the block returns 64 per stream once the intake is out
-       of reset.
+       no credits, and the always-on credit logic returns 64 per stream. With
+       pwr_park_req high at the release, the rest come with the refill after
+       the next wake.
      - bench run credits, bench run resets
    * - 25
      - pwr_chk_good falls while a credit pulse is high. The nearby counter

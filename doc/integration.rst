@@ -278,8 +278,9 @@ A park runs in this order:
    every record already accepted. Faults still appear on flt_core. With full
    queues and no bank contention the drain takes about 140 clk_core cycles
    (specification, section Park and wake).
-#. The block writes every live context back to its store. If CTRL.SAVE is 1
-   it sets STATUS.SAVE_WAIT and waits for software to write SAVE_DONE.
+#. The block writes the contexts of the armed cores back to its store. If
+   CTRL.SAVE is 1 it sets STATUS.SAVE_WAIT and waits for software to write
+   SAVE_DONE.
 #. The block isolates the checker, stops its clock, asserts its reset,
    clears CTRL.CHECK_EN and raises pwr_park_ack.
 #. The PMIC may now lower pwr_chk_good and switch VDD_CHK off.
@@ -287,7 +288,9 @@ A park runs in this order:
 The park has no time bound in hardware. It lasts longer with shared code,
 and with CTRL.SAVE set it waits for software, so the PMIC must not time out
 on pwr_park_ack. A park that has started always completes, and if
-pwr_park_req has fallen meanwhile the wake follows at once.
+pwr_park_req has fallen meanwhile the wake follows at once. A loss during a
+park ends it. pwr_park_ack then rises with flt_chk_lost high, and the wake
+follows as after any loss.
 
 A wake runs in this order:
 
@@ -299,20 +302,22 @@ A wake runs in this order:
 #. Software reloads the program and the contexts and sets CTRL.CHECK_EN
    (section Software).
 
-A fall of pwr_chk_good while pwr_park_ack is low is a loss. The loss latch
-isolates the checker at once, without a clock, and raises flt_chk_lost and
-FAULT.LOST. The checker's reset is asserted and its clock stopped within 4
-cycles, CTRL.CHECK_EN is cleared, and the verdicts of records inside the
-checker are lost. The wake follows when pwr_chk_good is high and
-pwr_park_req is low, and flt_chk_lost stays high until that wake has
-completed. The PMIC must therefore:
+A fall of pwr_chk_good after a wake has started and before pwr_park_ack
+rises is a loss. After rst_core_n, pwr_chk_good low only delays the wake. The
+loss latch isolates the checker at once, without a clock, and raises
+flt_chk_lost and FAULT.LOST. The checker's reset is asserted and its clock
+stopped within 4 cycles, CTRL.CHECK_EN is cleared, and the verdicts of
+records inside the checker are lost. The wake follows when pwr_chk_good is
+high and pwr_park_req is low, and flt_chk_lost stays high until that wake has
+completed, or until rst_core_n, which clears it and FAULT.LOST. The PMIC must
+therefore:
 
 * Keep VDD_CHK within its limits until pwr_park_ack is high.
 * Lower pwr_chk_good before VDD_CHK leaves its limits. The clamps close on
   that edge, and nothing else shields the always-on logic from a failing
   rail.
 * Drive pwr_chk_good without glitches, because a low pulse of any length
-  while the block is not parked is a loss.
+  between the start of a wake and the rise of pwr_park_ack is a loss.
 
 flt_chk_lost rises straight from pwr_chk_good through the loss latch, between
 clk_core edges, so the fault collection unit must synchronize it. The credit
@@ -432,8 +437,10 @@ because the minimum lengths count clock edges (specification, section
 Resets and their minimum lengths).
 
 * rst_core_n must also reset the trace fabric's stream ends. The block starts
-  with no credit held by the fabric and returns 64 per stream, one per
-  cycle, from its always-on credit logic. In run 16's bench (signoff's bench
+  with no credit held by the fabric and returns 64 per stream, at most one
+  per cycle, from its always-on credit logic. If pwr_park_req is high at the
+  release, the block parks at once and the rest of the 64 credits come with
+  the refill after the next wake. In run 16's bench (signoff's bench
   check at the top, credits run) the first credit came 4 clk_core cycles
   after the release, so the stream ends must be out of reset with the block
   and count every credit pulse from then on.
@@ -478,10 +485,16 @@ left inside the block is derived in the specification, section Ports.
      - clk_cfg
      - 1,100 ps
      - to and from the AXI master
-   * - flt_core[7:0], flt_chk_lost, pwr_park_ack, chk_ready (out)
+   * - flt_core[7:0], pwr_park_ack, chk_ready (out)
      - clk_core
      - 610 ps
      - from the pin to the receiving register, its setup included
+   * - flt_chk_lost (out)
+     - none, from the loss latch
+     - 610 ps
+     - asynchronous, synchronized by the receiver. The 610 ps applies to the
+       clk_core flops that hold it and clear the latch, and the path from
+       pwr_chk_good falls under that input's 1,111 ps maximum delay
    * - pwr_park_req, pwr_chk_good (in)
      - none
      - asynchronous
@@ -511,7 +524,8 @@ left inside the block is derived in the specification, section Ports.
 
 flt_core and flt_chk_lost are levels. flt_core[c] rises at most 9 clk_core
 cycles after the offending record is accepted with an empty queue (8 in the
-bench's fault_latency run, signoff's bench check at the top, run 16) and
+bench's fault_latency run, signoff's bench check at the top, run 16), while
+the block has made at most eight task switches in the 16 cycles before it. It
 stays high until software re-arms the core.
 
 DFT
@@ -603,8 +617,8 @@ Park with saved contexts
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 #. Write CTRL.SAVE = 1 before the park is requested.
-#. Poll STATUS until SAVE_WAIT is 1. Every live context has then been
-   written back.
+#. Poll STATUS until SAVE_WAIT is 1. The contexts of the armed cores have
+   then been written back.
 #. For each task to keep, write its number to CTX_READ, then read STAGE0 to
    STAGE2 (bits 93:0 of the context word) and store the three words.
 #. Write SAVE_DONE. The park then completes.
@@ -706,9 +720,10 @@ Two limits hold by design, whatever the layout:
 
 * Records of a task still queued on an old core are not ordered against the
   new core's (section Migration).
-* A sustained task-switch rate above one every two cycles over the block
-  outruns the single-port context store, and a record that then waits for
-  it can fault later than the 9-cycle bound (specification, section Fault
+* More than eight task switches over the block in the 16 cycles before a
+  record, in a burst or at a sustained rate above one every two cycles,
+  outrun the single-port context store, and a record that then waits for it
+  can fault later than the 9-cycle bound (specification, section Fault
   latency).
 
 Other gaps that the views carry:

@@ -49,11 +49,16 @@ zero and read as zero.
 Verdict rules
 -------------
 
-Every core keeps a current task, or none. A record is a task switch when the
-core has no current task or the record's task differs from it. On a switch
-the old task's state (node pointer, depth, stack) is saved, and the new
-task's saved state is taken up. A task whose context was never written since
-the checker reset is not valid.
+Checking is enabled while CTRL.CHECK_EN is 1 and the checker is out of reset
+and not isolated (chk_enable at the checker's port), which includes the drain
+of a park. Records are checked only then.
+
+Every core keeps a current task, or none. While checking is disabled the cores
+hold no current task, and each 0-to-1 change of checking arms every core. A
+record is a task switch when the core has no current task or the record's task
+differs from it. On a switch the old task's state (node pointer, depth, stack)
+is saved, and the new task's saved state is taken up. A task whose context was
+never written since the checker reset is not valid.
 
 A record of task T with source S, target D and kind K, checked against the
 node N that T's node pointer names, faults with the first cause that applies:
@@ -83,15 +88,18 @@ and the pointer has already moved.
 After a fault the core is faulted. It drops its records (they are counted and
 their credits are returned) until software re-arms it. A faulted core's
 current task keeps the state it had before the faulting record (after cause 7
-the pop has already been made), and re-arming
-leaves the core with no current task and writes nothing back, so software
-rewrites the task's context before the task runs again.
+the pop has already been made). The current task of a faulted core is never
+written back, whether at a re-arm, at a park or when another core takes it up.
+Re-arming leaves the core with no current task, so software rewrites the
+task's context before the task runs again.
 
 A switch to task T on core B waits while T is current on another armed core A.
 It goes ahead as soon as A switches away (A has then saved T's state), and
 faults with cause 8 if the wait reaches 1,024 cycles. When two cores switch to
 one task in the same cycle, or are both waiting for it when it is released,
-exactly one goes ahead and the other waits; which one is not specified. The limit covers the
+exactly one goes ahead and the other waits; which one is not specified. A
+switch that still waits when checking is disabled is dropped with its core's
+later records. The limit covers the
 longest drain of A's queue: 68 records (queue, gather and input registers,
 record register) with eight cores in one bank each deciding a record at least
 every eight cycles, 544 cycles.
@@ -120,9 +128,13 @@ most one per cycle per stream.
 
 After rst_core_n both the block and the fabric's stream ends start with no
 credits held by the fabric, so rst_core_n must also reset the fabric's stream
-ends. The block then returns 64 credits per stream, one per cycle, starting
-within 4 cycles of the reset's release. The always-on credit logic sends them,
-so they do not wait for the checker.
+ends. The block then returns 64 credits per stream from the always-on credit
+logic, so they do not wait for the checker. They come at most one per cycle,
+none in a cycle in which the checker returns one or the wake releases the
+checker's reset, and the first credit is on trcS_credit after the fourth
+clk_core edge after the release at the latest. If pwr_park_req is high at the
+release, the block parks at once and the rest of the 64 credits come with the
+refill after the next wake.
 
 An always-on counter per stream (register CREDIT) holds the credits that the
 fabric holds: it counts up on every credit pulse and down on every accepted
@@ -142,8 +154,10 @@ AXI4-Lite port
 A standard AXI4-Lite slave on clk_cfg with a 16-bit byte address and 32-bit
 data. The write address and write data channels are independent: the slave
 accepts each when it has no transfer of that kind waiting, and issues the
-response when it holds both. One read and one write are served at a time; a
-read and a write that are both ready are served write first. axi_wstrb is
+response when it holds both. One access is served at a time. A read whose
+address is taken before the write holds both its address and data may be
+served before or after it. Once the write holds both, and the response to the
+write before it has been taken, it goes first. axi_wstrb is
 honoured on read-write registers (a register field is written only where its
 byte lane is enabled); it is ignored for command registers, which act on every
 write. Responses are OKAY (0) or SLVERR (2).
@@ -179,7 +193,8 @@ Registers
 ---------
 
 Always-on registers. The clock is the one that holds the register. Every
-register resets to 0 except ID.
+register resets to 0 except ID. Bits outside a register's fields are ignored
+on write and read as 0.
 
 ======= ============ ===== ======== ==========================================
 offset  name         type  clock    fields
@@ -192,7 +207,7 @@ offset  name         type  clock    fields
                                     bit 8 clears FAULT.LOST
 0x0010  FAULT        RO    clk_core 7:0 faulted cores (the flt_core pins),
                                     8 LOST
-0x0014  SAVE_DONE    WO    clk_core any write releases a park held by SAVE
+0x0014  SAVE_DONE    WO    clk_core a write releases a park held by SAVE
 0x0020  LOG_STATUS   RO    clk_core 4:0 entries held (0 to 16), 8 OVERFLOW
 0x0024  LOG_ENTRY    RO    clk_core oldest entry: 2:0 core, 8:3 task,
                                     12:9 cause, 15:13 zero, 16 valid
@@ -203,25 +218,32 @@ offset  name         type  clock    fields
                                     S at 0x0040 + 4S
 ======= ============ ===== ======== ==========================================
 
-CTRL.CHECK_EN enables checking. Records are checked while CHECK_EN is 1 and
-the checker is out of reset and not isolated, which includes the drain of a
-park. STATUS.ENABLED is CHECK_EN and READY. The block clears CHECK_EN when the checker is
-isolated (a park or a loss of pwr_chk_good), so software sets it again after
-it has reloaded the program. Each 0-to-1 change of ENABLED arms every core
-and leaves it with no current task. While ENABLED is 0 the checker's cores
-hold no current task.
+CTRL.CHECK_EN enables checking (section Verdict rules). STATUS.ENABLED is
+CHECK_EN and READY, so it is already 0 while a park drains the checker and
+checking goes on. The block clears CHECK_EN when the checker is isolated (a
+park or a loss of pwr_chk_good), so software sets it again after it has
+reloaded the program.
 
-STATUS.READY is the chk_ready pin. PARKED is the pwr_park_ack pin. LOST is
-the flt_chk_lost pin. SAVE_WAIT is 1 while a park with CTRL.SAVE set has
-written the contexts back and waits for SAVE_DONE.
+STATUS.READY is the chk_ready pin. PARKED is the pwr_park_ack pin. LOST
+follows the flt_chk_lost pin through a synchronizer (section Faults and
+power).
+SAVE_WAIT is 1 while a park with CTRL.SAVE set has written the contexts back
+and waits for SAVE_DONE.
 
 FAULT[c] is set when core c faults and drives flt_core[c]. A write of ARM with
 bit c set clears it and re-arms core c in the checker. FAULT.LOST is set with
-flt_chk_lost and stays until ARM bit 8 is written.
+flt_chk_lost and stays until ARM bit 8 is written. While flt_chk_lost is high,
+ARM bit 8 leaves FAULT.LOST set.
 
-The fault log holds 16 entries, oldest first, one per fault. When it is full
-a new fault sets OVERFLOW and is not logged, but its core's FAULT bit is still
-set. LOG_ENTRY.valid is 1 when the log holds an entry.
+The fault log holds 16 entries, oldest first, one per fault. Each core's
+faults are logged in order. Between cores, faults whose reports wait together
+are logged in either order. When the log is full a new fault sets OVERFLOW and
+is not logged, but its core's FAULT bit is still set. LOG_ENTRY.valid is 1
+when the log holds an entry, and LOG_ENTRY and LOG_SOURCE read 0 while the log
+is empty.
+
+A write of ARM, LOG_POP or SAVE_DONE has taken effect when its response is
+given.
 
 An access to a clk_core register while rst_core_n is asserted or its release
 is still in its synchronizer gets SLVERR at once.
@@ -250,9 +272,11 @@ offset  name         type  meaning
                            and bits 255:94 read as zero)
 ======= ============ ===== ===================================================
 
-PROG_WRITE and PROG_READ get SLVERR while checking is enabled (chk_enable). CTX_WRITE gets
+PROG_WRITE and PROG_READ get SLVERR while checking is enabled. CTX_WRITE gets
 SLVERR when the task is current on an armed core, and is accepted at any
-other time, so that software can restart one task while the others run. A
+other time, so that software can restart one task while the others run. The
+refusal is judged when the command is served, so a switch that meets it
+leaves it either refused or seen by the switch. A
 CTX_READ is accepted at any time and returns the state saved at the task's
 last switch away (or its last CTX_WRITE). The response to a command is given
 when it has completed, so a STAGE read after a PROG_READ or CTX_READ response
@@ -267,8 +291,10 @@ Faults and power
 port             dir   clock    meaning
 ================ ===== ======== ============================================
 flt_core[7:0]    out   clk_core FAULT[7:0], sticky until ARM
-flt_chk_lost     out   clk_core VDD_CHK was lost; held until the next wake
-                                has completed
+flt_chk_lost     out   async    VDD_CHK was lost; set by the loss latch
+                                between clk_core edges and held until the
+                                next wake has completed, or until rst_core_n,
+                                which clears it and FAULT.LOST
 pwr_park_req     in    async    park request, synchronized
 pwr_chk_good     in    async    VDD_CHK is good; low isolates at once
 pwr_park_ack     out   clk_core the checker is parked
@@ -280,19 +306,27 @@ Fault latency. A faulting record accepted at edge 0 with its queue empty and
 no bank contention sets its flt_core bit at edge 9 at the latest, task
 switches and returns included, with all eight cores switching task in the same
 cycle. A record that waits in its queue sets it at most 7 cycles after the
-cycle in which it leaves the queue.
+cycle in which it leaves the queue. At the ports this is at most 9 + 2 x
+(records ahead) + 2 x (task switches among them) edges after its acceptance,
+where the records ahead are those accepted earlier on the same stream whose
+credit has not yet been returned. The bounds hold while the block has made at
+most eight task switches in the 16 cycles before the record.
 
 Park. With pwr_park_req high the block lowers chk_ready, stops returning
 credits, lets every record already accepted be decided (its faults appear on
-flt_core), writes the live contexts back, waits for the configuration port to
-be idle and, if CTRL.SAVE is 1, for a write of SAVE_DONE (STATUS.SAVE_WAIT is
-1 meanwhile, and CTX_READ serves the save). It then isolates the checker,
+flt_core), writes the contexts of the armed cores back, waits for the
+configuration port to be idle and, if CTRL.SAVE is 1, for a write of
+SAVE_DONE (STATUS.SAVE_WAIT is 1 meanwhile, and CTX_READ serves the save).
+CTRL.SAVE is read when the drain ends, and only a SAVE_DONE write while
+STATUS.SAVE_WAIT is 1 releases the park. It then isolates the checker,
 stops its clock, asserts its reset, clears CTRL.CHECK_EN and raises
 pwr_park_ack. Records accepted after chk_ready falls are still decided until
 the contexts are written back; later ones are counted and dropped.
 
 A park that has started always completes, even if pwr_park_req falls before
-pwr_park_ack rises; the wake then follows at once.
+pwr_park_ack rises; the wake then follows at once. A loss during a park ends
+it. With pwr_park_req still high, pwr_park_ack then rises with flt_chk_lost
+high, and the wake follows as after any loss.
 
 Wake. When pwr_chk_good is high and pwr_park_req is low while parked (or after
 reset, or after a loss), the block lowers pwr_park_ack, opens the checker's
@@ -302,13 +336,16 @@ chk_ready. The banks, the context store and the task state have lost their
 contents: every task is invalid until software writes its context again, and
 the program must be reloaded.
 
-Loss. pwr_chk_good low while the checker is not parked (pwr_park_ack low) is
-a loss. Once parked, VDD_CHK may be switched off without one. A loss isolates
-the checker at once, without a clock, and
-sets a set-dominant latch built from VDD gates that drives flt_chk_lost and
-FAULT.LOST. The checker's reset is asserted and its clock stopped within 4
-cycles, CTRL.CHECK_EN is cleared, and the wake sequence follows when
-pwr_chk_good is high again and pwr_park_req is low. The wake clears the latch.
+Loss. A fall of pwr_chk_good after a wake has started and before
+pwr_park_ack rises is a loss. After rst_core_n, pwr_chk_good low only delays
+the wake, and once parked VDD_CHK may be switched off without a loss. A loss
+isolates the checker at once, without a clock, and sets a set-dominant latch
+built from VDD gates. flt_chk_lost follows the latch at once, between
+clk_core edges, and STATUS.LOST and FAULT.LOST take it through a two-flop
+synchronizer on clk_core. The checker's reset is asserted and its clock
+stopped within 4 cycles, CTRL.CHECK_EN is cleared, and the wake sequence
+follows when pwr_chk_good is high again and pwr_park_req is low.
+chk_ready can stay or go high for up to 4 cycles after pwr_chk_good falls.
 Verdicts of records that were in the checker at the loss are lost.
 
 Clocks, resets and test

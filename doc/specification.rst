@@ -7,7 +7,8 @@ monitor program. Each core sends one 64-bit record per retired branch on a
 credit stream. For every record the block checks that the source lies in the
 core's current node, that the target is an allowed successor, and that calls
 and returns match a shadow return stack eight entries deep. A fault reaches
-its pin at most 9 clk_core cycles after the record is accepted.
+its pin at most 9 clk_core cycles after the record is accepted, within the
+queue and task-switch conditions of section Fault latency.
 
 The block is one hardened design in ASAP7 at 900 MHz. The checker partition
 (intake, engines, program banks, context store) runs on the switchable rail
@@ -76,9 +77,11 @@ the implementation relies on.
   node pointer, the depth and the top three stack entries, 45 bits for each of
   the 64 tasks. The checker reset clears every valid bit, and a context write
   sets it.
-* Every core holds a current task or none. It has none after the checker
-  reset, after each 0-to-1 change of STATUS.ENABLED and after a re-arm, so the
-  first record it then takes, task 0 included, is a task switch.
+* Every core holds a current task or none. While checking is disabled
+  (chk_enable low, interface document, section Verdict rules) the cores hold
+  no current task, and each 0-to-1 change of checking arms every core. A core
+  also has none after the checker reset and after a re-arm, so the first
+  record it then takes, task 0 included, is a task switch.
 
 Units and pipeline
 ------------------
@@ -207,7 +210,7 @@ all eight share a bank, and the earlier rule that a loser wins its retry does
 not prevent it, so neither is used.
 
 The configuration port reaches the banks through a bank-side mux that is
-selected only while STATUS.ENABLED is 0, so it never competes with the
+selected only while checking is disabled, so it never competes with the
 engines.
 
 Task switches and the hot state
@@ -262,7 +265,7 @@ The port holds the 256-bit staging word and runs the four commands of the
 checker window (interface document, section Checker window) on clk_core. It
 takes one request at a time from the always-on section (cfg_req, held off by
 cfg_busy) and answers with cfg_ack, and with cfg_err where the window gives
-SLVERR. Program accesses are refused while STATUS.ENABLED is 1, and context
+SLVERR. Program accesses are refused while checking is enabled, and context
 accesses go through the store in the order above.
 
 Fault reporter and fault logic
@@ -382,16 +385,17 @@ because the fabric can offer one record per cycle while the core decides one
 every two. Two bounds hold:
 
 * at most 9 cycles from acceptance when the queue is empty, as above;
-* at most 7 cycles from the cycle in which the record leaves its queue, in
-  every case. At the ports this shows as at most 9 + 2 x (records ahead in
-  the queue), which is how the testbench checks it.
+* at most 7 cycles from the cycle in which the record leaves its queue. Its
+  form at the ports is given in the interface document, section Faults and
+  power.
 
 The bound with task switches is derived for the case above, every core
 switching once in the same cycle. The store serves one access per cycle and a
-switch costs a read and a write-back, so a sustained switch rate above one
-every two cycles over the whole block outruns it, and a core whose record
-needs the store can then fault later than the bound. This case is open
-(section Open limitations).
+switch costs a read and a write-back. Both bounds hold while the block has
+made at most eight task switches in the 16 cycles before the record. More
+switches, in a burst or at a sustained rate above one every two cycles,
+outrun the store, and a core whose record needs the store can then fault
+later than the bounds. This case is open (section Open limitations).
 
 Memories
 --------
@@ -751,8 +755,8 @@ port's minimum.
      - every clk_cfg register cleared, CTRL at 0, the request low
    * - 3
      - clk_core has seen the request low at its next edge and dropped the
-       acknowledge of a register access, and STATUS.ENABLED is 0 at the
-       checker, so the cores drop their current tasks
+       acknowledge of a register access, and the checker has taken chk_enable
+       low, so the cores drop their current tasks
    * - 4
      - the clk_cfg side has sampled the acknowledge low
 
@@ -773,13 +777,12 @@ Reset of one domain alone
 rst_core_n alone resets the clk_core part of the always-on section (FAULT,
 the fault log, the credit counters, the credit flops and the sequencer) and,
 through the sequencer, the checker. The wake sequence follows once
-pwr_chk_good is high. The fabric's stream ends must be reset by the same
-rst_core_n, so both sides start with no credit held by the fabric, every
-CREDIT counter restarts at 0, and the wake returns 64 credits per stream once
-the intake is out of reset and isolation is released (the timing is in the
-integration notes, section Credits). Meanwhile accesses to
-clk_core registers and to the checker window get SLVERR, and ID, CTRL and
-STATUS answer normally.
+pwr_chk_good is high and pwr_park_req is low. The fabric's stream ends must
+be reset by the same rst_core_n, so both sides start with no credit held by
+the fabric, every CREDIT counter restarts at 0, and the always-on credit
+logic returns 64 credits per stream (interface document, section Trace
+streams). Meanwhile accesses to clk_core registers and to the checker window
+get SLVERR, and ID, CTRL and STATUS answer normally.
 
 rst_cfg_n alone resets the AXI4-Lite slave and the clk_cfg registers. CTRL
 returns to 0, so checking stops and the cores drop their current tasks. The
@@ -866,12 +869,14 @@ read data are all safe at 0. The UPF states the two domains, their supplies,
 and the clamps as the isolation strategy.
 
 Isolation is set by the sequencer, and also at once, without a clock, while
-pwr_chk_good is low. A loss is a fall of pwr_chk_good while pwr_park_ack is
-low. While the block is parked VDD_CHK may be switched off, and that sets
-nothing. A loss, however short, sets a set-dominant latch built from VDD
-gates. The latch holds until the wake sequence clears it, and its output is
-read on clk_core through a two-flop synchronizer to set flt_chk_lost and
-FAULT.LOST.
+pwr_chk_good is low. A fall of pwr_chk_good after a wake has started and
+before pwr_park_ack rises is a loss. After rst_core_n, pwr_chk_good low only
+delays the wake, and while the block is parked VDD_CHK may be switched off,
+which sets nothing. A loss, however short, sets a set-dominant latch built
+from VDD gates. flt_chk_lost follows the latch at once, between clk_core
+edges, and the sequencer holds it from the loss until the next wake has
+completed or rst_core_n clears it. The sequencer, STATUS.LOST and FAULT.LOST
+read the latch's output on clk_core through a two-flop synchronizer.
 
 Credits across isolation
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -892,8 +897,8 @@ A park keeps every verdict. With pwr_park_req high the sequencer:
 #. lowers chk_ready and stops the checker's credits;
 #. lets the input and gather registers, queues, engines, return checks and
    report FIFO drain (about 140 cycles per core without bank contention);
-#. writes every live context back and waits for the configuration port to be
-   idle;
+#. writes the contexts of the armed cores back and waits for the
+   configuration port to be idle;
 #. when CTRL.SAVE is 1, raises STATUS.SAVE_WAIT and waits for SAVE_DONE, while
    software reads the contexts out with CTX_READ;
 #. isolates the checker, closes its clock gate, asserts its reset, clears
@@ -1211,26 +1216,33 @@ Ports
      - clk_cfg
      - 1.1 ns
      - 1,055 ps
-   * - flt_core, flt_chk_lost out
+   * - flt_core out
      - west
      - clk_core
      - 610 ps
      - 468 ps from the FAULT register
+   * - flt_chk_lost out
+     - west
+     - asynchronous, from the loss latch
+     - 610 ps
+     - 468 ps from its clk_core flops, and pwr_chk_good's max delay through
+       the latch
    * - pwr_park_req, pwr_chk_good in
      - west
      - asynchronous
-     - max delay 1.0 ns
+     - max delay 1,111 ps
      - to the synchronizer and the clamp enables
    * - pwr_park_ack, chk_ready out
      - west
      - clk_core, read asynchronously
-     - max delay 1.0 ns
-     - from their registers
+     - 610 ps
+     - 468 ps from their registers
    * - rst_core_n, rst_cfg_n in
      - west
      - asynchronous
-     - max delay 1.0 ns
-     - to the synchronizers
+     - max delay 1,111 ps (rst_cfg_n to the AXI ready and valid outputs
+       2,222 ps)
+     - to the synchronizers and the outputs they cut
    * - scan_in in, scan_out out
      - west
      - scan_clk
@@ -1384,11 +1396,15 @@ has a watchdog, and all twelve runs take under 40 s together on the RTL.
        window, every verdict matching the model
      - shared_records_per_kcycle (for information)
    * - fault_latency
-     - every cause with an empty queue, eight simultaneous switches each
-       followed by returns with one wrong, a return just before a switch,
-       a queued case checked against 9 + 2 x records ahead, and twelve
-       records in a row on each core that each switch task, decided no
-       slower than one every four cycles
+     - every cause on every core with an empty queue, at the edges of the
+       fault path table, eight simultaneous switches followed by returns with
+       one wrong or each a wrong return (also with one engine's switch-in
+       reads queued last), a wrong return from the hot state while six cores
+       switch on every record, a return just before a switch, queued faults
+       and bursts held within the bound's form at the ports, the log order
+       of eight simultaneous faults, and twelve records in a row on each
+       core that each switch task, decided no slower than one every four
+       cycles
      - fault_latency_cycles (limit 9)
    * - resets
      - each reset alone in mid-traffic with an access in the first cycle
@@ -1490,7 +1506,8 @@ Open limitations
 * Records of one task still queued on an old core while the task is current
   on a new one are not ordered (section Migration). Software keeps to the
   rule in the integration notes.
-* A sustained switch rate above one every two cycles over the block outruns
-  the single-port context store, and a record that then waits for the store
-  can fault later than the bound (section Fault latency). The workload run's
-  switch rates are set below that rate.
+* More than eight task switches over the block in the 16 cycles before a
+  record, in a burst or at a sustained rate above one every two cycles,
+  outrun the single-port context store, and a record that then waits for the
+  store can fault later than the bounds (section Fault latency). The workload
+  run's switch rates are set below that rate.
