@@ -140,6 +140,7 @@ module chk_engine #(
   // COMPARE SLOT STATE
   reg          live_cmp;
   reg          faulted_cmp;
+  reg          save_cmp;     // faulted at a switch, old task not yet written back
   reg  [5:0]   task_cmp;
   reg  [9:0]   ptr_cmp;
   reg  [3:0]   depth_cmp;
@@ -152,6 +153,7 @@ module chk_engine #(
   // BANK SLOT STATE
   reg          live_bank;
   reg          faulted_bank;
+  reg          save_bank;
   reg  [5:0]   task_bank;
   reg  [9:0]   ptr_bank;
   reg  [3:0]   depth_bank;
@@ -253,11 +255,19 @@ module chk_engine #(
   wire switching = active & switch_ahead;
   wire checking  = active & ~switching;
 
-  wire leave_blocked  = live_cmp & (deep_cmp | full_cmp);
+  wire leave_free     = ~deep_cmp & ~full_cmp;
+  wire leave_blocked  = live_cmp & ~leave_free;
   wire switch_wait    = switching & busy_cmp;
   wire switch_timeout = switch_wait & wait_cmp[10];
   wire switch_invalid = switching & ~busy_cmp & ~hot_valid_cmp;
   wire switch_go      = switching & ~busy_cmp & hot_valid_cmp & ~leave_blocked;
+
+  // A switch that faults still writes the old task back. The fault is not held
+  // for a blocked leave, so the core then keeps the task and leaves it in the
+  // first compare cycle in which its read has answered and its write slot is free.
+  wire switch_fault = switch_timeout | switch_invalid;
+  wire fault_leave  = switch_fault & live_cmp & leave_free;
+  wire save_leave   = save_cmp & enable & leave_free;
 
   wire check_fault = checking & (kind_reserved | out_of_range | (~rec_kind[1] & ~any_match) | overflow | underflow);
   wire check_go    = checking & ~check_fault & ~pop_wait;
@@ -288,10 +298,10 @@ module chk_engine #(
   assign bank_row = next_node[7:0];
 
   wire park_idle  = park_drain & ~record_valid & live_cmp;
-  wire park_leave = park_idle & enable & ~faulted_cmp & ~deep_cmp & ~full_cmp;
-  wire park_drop  = park_idle & faulted_cmp;
+  wire park_leave = park_idle & enable & ~faulted_cmp & leave_free;
+  wire park_drop  = park_idle & faulted_cmp & ~save_cmp;
 
-  wire slot_fault = switch_timeout | switch_invalid | check_fault;
+  wire slot_fault = switch_fault | check_fault;
   wire drop       = record_valid & (~enable | faulted_cmp);
   wire take       = drop | slot_fault | (check_go & bank_grant);
 
@@ -330,7 +340,7 @@ module chk_engine #(
     end else begin
       pending_switch <= switch_go & bank_grant & ~clear_cmp;
       pending_check <= check_go & bank_grant;
-      pending_leave <= (switch_go & bank_grant & live_cmp) | park_leave;
+      pending_leave <= (switch_go & bank_grant & live_cmp) | fault_leave | save_leave | park_leave;
       pending_drop <= park_drop;
       read_valid <= request & bank_grant;
       claim_last <= claim;
@@ -473,11 +483,13 @@ module chk_engine #(
     if (rst) begin
       live_cmp <= 1'b0;
       faulted_cmp <= 1'b0;
+      save_cmp <= 1'b0;
       deep_cmp <= 1'b0;
       wait_cmp <= 11'd0;
     end else begin
       live_cmp <= live_next;
       faulted_cmp <= faulted_next;
+      save_cmp <= save_bank & live_next;
       deep_cmp <= deep_next;
       if (clear_bank) begin
         wait_cmp <= 11'd0;
@@ -501,6 +513,7 @@ module chk_engine #(
     if (rst) begin
       live_bank <= 1'b0;
       faulted_bank <= 1'b0;
+      save_bank <= 1'b0;
       deep_bank <= 1'b0;
       wait_bank <= 11'd0;
     end else begin
@@ -512,6 +525,7 @@ module chk_engine #(
       end else begin
         faulted_bank <= faulted_cmp;
       end
+      save_bank <= ((switch_fault & live_cmp) | save_cmp) & ~clear_cmp;
       deep_bank <= deep_cmp & ~clear_cmp & ~resp_cmp;
       if (clear_cmp) begin
         wait_bank <= 11'd0;
@@ -655,7 +669,9 @@ module chk_engine #(
   endgenerate
 
   // OUTPUTS
-  assign owner          = {live_bank & ~faulted_bank & enable, live_cmp & ~faulted_cmp & enable};
+  // A faulted core holds its old task until the write-back is queued, so that
+  // no other core takes the task up from its stale hot state.
+  assign owner          = {live_bank & (~faulted_bank | save_bank) & enable, live_cmp & (~faulted_cmp | save_cmp) & enable};
   assign owner_task     = {task_bank, task_cmp};
   assign live_out       = {live_bank, live_cmp};
   // A switch that waits claims nothing, or two cores of opposite phases that
