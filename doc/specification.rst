@@ -234,8 +234,9 @@ Context store
 ~~~~~~~~~~~~~
 
 The store serves one access per cycle in this order: switch-in reads, then
-write-backs, then the configuration port. Switch-in reads are served in the
-order in which the switches were made. A write-back of task T completes before
+write-backs, then the configuration port, which can also take a turn ahead of
+both (section Configuration port). Switch-in reads and write-backs are each
+served round robin over the cores. A write-back of task T completes before
 any read of T is answered, and a read of T whose write-back is still queued is
 answered from the write-back. A CTX_WRITE also writes the task's hot state and
 sets its valid bit, and is refused (cfg_err) while the task is current on an
@@ -267,6 +268,26 @@ takes one request at a time from the always-on section (cfg_req, held off by
 cfg_busy) and answers with cfg_ack, and with cfg_err where the window gives
 SLVERR. Program accesses are refused while checking is enabled, and context
 accesses go through the store in the order above.
+
+At the store's full rate a cycle with no switch-in read or write-back queued
+may never come, so a waiting context command gets a turn of its own. We
+count from the cycle in which the request reaches the store:
+
+* from cycle 6 on, a switch to the task of a CTX_WRITE waits as if the task
+  were busy, so two cycles later no switch to it is in flight and none can
+  hold the write back;
+* in cycle 8 the switch-in reads wait and the command goes;
+* if a write-back of the command's task is queued, that write-back is written
+  in cycle 8 and the command goes in cycle 9, which keeps their order;
+* a refused CTX_WRITE takes no store cycle and goes as soon as no switch to
+  its task is in flight.
+
+The command thus reaches the store by cycle 9. With the request register
+before it and the acknowledge and completion registers after it, cfg_ack
+follows cfg_req by at most 12 cycles, the bound given in the interface
+document (section Checker window). The turn adds no store cycle, since it
+only moves the command and one write-back ahead of the queue, and a switch to
+a task held for a CTX_WRITE is delayed by at most 4 cycles.
 
 Fault reporter and fault logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -340,6 +361,14 @@ is loaded at the same edge as the gather register when the core's compare
 cycle ends at edge 1, so it adds no edge. No register stage beyond those
 listed may be added on the fault path, since at four engines it has one edge
 of margin.
+
+A context command leaves this case unchanged. The switching cores have no
+read or write-back queued, so the store is idle when the switches are made,
+and a command pending then goes at once. A CTX_WRITE held back by one of the
+switches is refused without a store cycle once that switch has landed. A
+command that meets the reads therefore starts to wait with the first of
+them, and its turn comes 8 cycles later, after the eighth read. It then
+delays only write-backs, which this case does not wait for.
 
 With fewer engines each engine serves more cores, and a switch with a check
 costs each core two slots of its engine's one slot per cycle. When every core

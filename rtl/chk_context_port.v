@@ -33,7 +33,7 @@ module chk_context_port (
     input  wire [93:0]  cfg_wdata,
     output wire         cfg_ack,
     output reg          cfg_err,
-    output wire         cfg_hot_write,
+    output wire         cfg_hold,       // switches to cfg_task wait
 
     // HOT STATE WRITE
     output wire         hot_write,
@@ -136,6 +136,8 @@ module chk_context_port (
   reg  [63:0] read_order;
   reg  [63:0] write_order;
   wire [7:0]  read_ready;
+  reg         cfg_turn;    // reads wait for the configuration port
+  reg         cfg_force;   // the configuration port goes
 
   generate
     for (c = 0; c < 8; c = c + 1) begin : g_ready
@@ -143,15 +145,16 @@ module chk_context_port (
       for (t = 0; t < 8; t = t + 1) begin : g_slot
         assign blocked[t] = write_valid[t] & (write_slot_task[6 * t +: 6] == read_slot_task[6 * c +: 6]);
       end
-      assign read_ready[c] = read_valid[c] & ~(|blocked);
+      assign read_ready[c] = read_valid[c] & ~cfg_turn & ~(|blocked);
     end
   endgenerate
 
-  wire [7:0] read_select  = pick(read_ready, read_order);
-  wire [7:0] write_select = pick(write_valid, write_order);
-  wire [2:0] read_index   = encode(read_select[7:1]);
-  wire       read_go      = |read_ready;
-  wire       write_go     = ~read_go & (|write_valid);
+  wire [7:0] read_select   = pick(read_ready, read_order);
+  wire [7:0] write_select  = pick(write_valid, write_order);
+  wire [2:0] read_index    = encode(read_select[7:1]);
+  wire       read_go       = |read_ready;
+  wire       write_waiting = |write_valid;
+  wire       write_go      = ~read_go & write_waiting & ~cfg_force;
 
   reg  [5:0]  read_task_selected;
   reg  [5:0]  write_task_selected;
@@ -174,22 +177,32 @@ module chk_context_port (
 
   // CONFIGURATION
   // A switch to the task that is still on its way to the owner view holds
-  // the access back, so that a context write is either refused or seen by
-  // the switch.
+  // a context write back, so that the write is either refused or seen by
+  // the switch. A read needs no such wait, and a refused write needs no
+  // store cycle.
   reg  [7:0] owner_hit;
   reg  [7:0] claim_hit;
+  reg  [7:0] slot_hit;
   reg        cfg_issued;
+  reg  [3:0] cfg_wait;
   integer    o;
+
+  wire [7:0] turn_drain = {8{cfg_turn & ~cfg_force}} & write_select;
 
   always @(*) begin
     for (o = 0; o < 8; o = o + 1) begin
       owner_hit[o] = owner[o] & (owner_task[6 * o +: 6] == cfg_task);
       claim_hit[o] = claim[o] & (claim_task[6 * o +: 6] == cfg_task);
+      slot_hit[o] = write_req[o] ? (write_task[6 * o +: 6] == cfg_task)
+                                 : write_valid[o] & ~turn_drain[o] & (write_slot_task[6 * o +: 6] == cfg_task);
     end
   end
 
-  wire refused = cfg_write & (|owner_hit);
-  wire cfg_go  = cfg_req & ~cfg_issued & ~read_go & ~(|write_valid) & ~(|claim_hit);
+  wire refused     = cfg_write & (|owner_hit);
+  wire cfg_pending = cfg_req & ~cfg_issued;
+  wire cfg_free    = ~read_go & ~write_waiting;
+  wire cfg_go      = cfg_pending & (cfg_force | cfg_free | refused) & ~(cfg_write & (|claim_hit));
+  wire cfg_waiting = cfg_pending & ~cfg_go;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -203,6 +216,39 @@ module chk_context_port (
 
   assign cfg_ack = cfg_issued;
 
+  // CONFIGURATION TURN
+  // A command that has waited HOLD_WAIT cycles makes switches to a written
+  // task wait, so that no claim of it is left two cycles later. From
+  // TURN_WAIT cycles on the reads wait, and the command goes. When a
+  // write-back of its task is queued, that write-back goes first and the
+  // command one cycle later, so that the write-back keeps its order. The
+  // slot prediction leaves out a drain outside the turn, because write_go
+  // waits for the read selection, and at worst gives the turn's first
+  // cycle to a write-back that has already gone.
+  localparam [3:0] HOLD_WAIT = 4'd6;
+  localparam [3:0] TURN_WAIT = HOLD_WAIT + 4'd2;
+
+  wire turn_next  = cfg_waiting & (cfg_wait >= TURN_WAIT - 4'd1);
+  wire drain_next = turn_next & (|slot_hit);
+
+  always @(posedge clk) begin
+    if (rst | ~cfg_waiting) begin
+      cfg_wait <= 4'd0;
+    end else begin
+      cfg_wait <= cfg_wait + 4'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      cfg_turn <= 1'b0;
+      cfg_force <= 1'b0;
+    end else begin
+      cfg_turn <= turn_next;
+      cfg_force <= turn_next & ~(|slot_hit);
+    end
+  end
+
   // HOT STATE WRITE
   // A drained write-back and a configuration write reach the hot state through the
   // same port as the store, so the two stay identical.
@@ -213,24 +259,27 @@ module chk_context_port (
                            cfg_depth,
                            cfg_wdata[93:84]};
 
-  assign cfg_hot_write   = cfg_go & cfg_write & ~refused;
+  wire cfg_hot_write = cfg_go & cfg_write & ~refused;
+
+  assign cfg_hold        = cfg_hot_write | (cfg_pending & cfg_write & (cfg_wait >= HOLD_WAIT));
   assign hot_write       = write_go | cfg_hot_write;
   assign hot_write_valid = ~write_go;
   assign hot_write_task  = store_addr;
-  // Data and address muxes are steered by the slot registers rather than
-  // by write_go, which waits for the read selection. The configuration port
-  // only goes when every write slot is empty, and a read ignores them.
-  wire        write_waiting = |write_valid;
+  // Data and address muxes are steered by the slot registers and the turn
+  // flag rather than by write_go, which waits for the read selection. The
+  // configuration port goes only when every write slot is empty or in its
+  // own turn, and a read ignores them.
+  wire        write_steer = write_waiting & ~cfg_force;
 
-  assign hot_write_data  = write_waiting ? pending_selected : cfg_hot;
+  assign hot_write_data  = write_steer ? pending_selected : cfg_hot;
 
   // STORE ACCESS
   assign store_ce    = read_go | write_go | (cfg_go & ~refused);
   assign store_we    = ~read_go & (write_go | cfg_write);
-  assign store_addr  = read_go       ? read_task_selected
-                     : write_waiting ? write_task_selected
+  assign store_addr  = read_go     ? read_task_selected
+                     : write_steer ? write_task_selected
                      : cfg_task;
-  assign store_wdata = write_waiting ? write_data_selected : cfg_wdata;
+  assign store_wdata = write_steer ? write_data_selected : cfg_wdata;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -242,7 +291,9 @@ module chk_context_port (
       if (read_go) begin
         read_order <= precedence({read_select[6:0], read_select[7]});
       end
-      if (write_go) begin
+      if (drain_next) begin
+        write_order <= precedence(slot_hit);
+      end else if (write_go) begin
         write_order <= precedence({write_select[6:0], write_select[7]});
       end
     end

@@ -83,7 +83,7 @@ module chk_engines (
   wire [2:0]   ctx_resp_core;
   wire         ctx_idle;
 
-  wire         cfg_hot_write;
+  wire         cfg_hold;
 
   wire [15:0]  bank_req;
   wire [31:0]  bank_row;
@@ -161,8 +161,8 @@ module chk_engines (
   // task is busy while an armed core holds it, while a core switched to it in
   // this or the last cycle (the switch commits a cycle later), while an engine
   // ahead of this one may switch to it in the same compare cycle, and while
-  // the configuration port writes its hot state. An engine's own last switch
-  // is left out, so a core that lost its bank retries at once.
+  // the configuration port holds it for a context write. An engine's own
+  // last switch is left out, so a core that lost its bank retries at once.
   generate
     for (e = 0; e < ENGINES; e = e + 1) begin : g_busy
       wire [5:0] wanted = next_task[6 * e +: 6];
@@ -189,7 +189,7 @@ module chk_engines (
         end
       end
 
-      assign busy[e] = (|held) | (|switching) | (|switched) | (|ahead) | (cfg_hot_write & (cfg_ctx_task == wanted));
+      assign busy[e] = (|held) | (|switching) | (|switched) | (|ahead) | (cfg_hold & (cfg_ctx_task == wanted));
     end
   endgenerate
 
@@ -240,7 +240,7 @@ module chk_engines (
       .cfg_wdata       (cfg_ctx_wdata[93:0]),
       .cfg_ack         (cfg_ctx_ack),
       .cfg_err         (cfg_ctx_err),
-      .cfg_hot_write   (cfg_hot_write),
+      .cfg_hold        (cfg_hold),
       .hot_write       (hot_write),
       .hot_write_valid (hot_write_valid),
       .hot_write_task  (hot_write_task),
