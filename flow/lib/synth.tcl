@@ -40,9 +40,10 @@ opt -fast -purge
 
 # REGISTER NAMES
 # Each flop takes the name of the bit it drives, so that the netlist and the
-# RTL compare register by register.
+# RTL compare register by register. The opt above folds synchronous resets
+# back into $_SDFF cells, which are named too.
 splitnets
-yosys rename -wire -suffix _reg {t:$_DFF*}
+yosys rename -wire -suffix _reg {t:$_DFF*} {t:$_SDFF*}
 opt_clean -purge
 
 # MAPPING
