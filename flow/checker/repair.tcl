@@ -139,11 +139,13 @@ estimate_parasitics -global_routing
 # row 39); run 37 ended its route with 264 misses, worst -14.7 ps, and
 # run 42, with 10 ps more here, with 38 misses, worst -8.3 ps. The
 # repair below (flow/lib/repair.tcl) keeps 8 ps of hold margin
-# everywhere; a register below a clock gate gets 20 ps more, given as a
+# everywhere; a register below a clock gate gets 10 ps more, given as a
 # larger hold uncertainty on its clock pin in this session only (the
 # SDC's is 14 ps), so that the margin goes where the route takes it.
+# 20 ps more stopped the repair at its buffer limit (RSZ-0060 after 6,891
+# hold buffers, run 46), as a 20 ps margin everywhere had in run 34.
 set sdc_hold_uncertainty_ps 14.0
-set gated_hold_extra_ps 20.0
+set gated_hold_extra_ps 10.0
 set gated_clock_pins {}
 foreach instance [[ord::get_db_block] getInsts] {
   if {![string match *DF* [[$instance getMaster] getName]]} continue
