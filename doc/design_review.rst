@@ -228,7 +228,7 @@ recorded in the runs table.
      - serious
      - Each clamped credit passes two VDD flops on clk_core, and both the
        port and the counter take the second flop.
-     - bench run power_loss; signoff's crossings check passes in run 16 with the clamped outputs listed under scheme other (taken on its reason, not verified): the credit path's two flops carry no register names in the netlist, so it is not listed as a synchroniser (open); four-state power-cycle run on the final netlists of run 16
+     - bench run power_loss; signoff's crossings check passes in run 16 with the clamped outputs listed under scheme other (taken on its reason, not verified); the entry names its registers, the first credit flop and the other capture registers, and on the synthesized netlist the check finds pwr_chk_good reaching no other register outside its synchroniser; four-state power-cycle run on the final netlists of run 16
    * - 26
      - With three engines, three cores of one engine each take a wrong return
        that is also a switch. Their six slots end at edge 8, the return check

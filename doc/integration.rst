@@ -302,9 +302,11 @@ A wake runs in this order:
 #. Software reloads the program and the contexts and sets CTRL.CHECK_EN
    (section Software).
 
-A fall of pwr_chk_good after a wake has started and before pwr_park_ack
-rises is a loss. After rst_core_n, pwr_chk_good low only delays the wake. The
-loss latch isolates the checker at once, without a clock, and raises
+A fall of pwr_chk_good after a wake has started and before the block
+isolates the checker at the end of a park, two clk_core cycles before
+pwr_park_ack rises, is a loss (interface document, section Faults and power).
+After rst_core_n, pwr_chk_good low only delays the wake. The loss latch
+isolates the checker at once, without a clock, and raises
 flt_chk_lost and FAULT.LOST. The checker's reset is asserted and its clock
 stopped within 4 cycles, CTRL.CHECK_EN is cleared, and the verdicts of
 records inside the checker are lost. The wake follows when pwr_chk_good is
@@ -317,7 +319,7 @@ therefore:
   that edge, and nothing else shields the always-on logic from a failing
   rail.
 * Drive pwr_chk_good without glitches, because a low pulse of any length
-  between the start of a wake and the rise of pwr_park_ack is a loss.
+  between the start of a wake and that isolation is a loss.
 
 flt_chk_lost rises straight from pwr_chk_good through the loss latch, between
 clk_core edges, so the fault collection unit must synchronize it. The credit

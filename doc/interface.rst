@@ -344,9 +344,12 @@ chk_ready. The banks, the context store and the task state have lost their
 contents: every task is invalid until software writes its context again, and
 the program must be reloaded.
 
-Loss. A fall of pwr_chk_good after a wake has started and before
-pwr_park_ack rises is a loss. After rst_core_n, pwr_chk_good low only delays
-the wake, and once parked VDD_CHK may be switched off without a loss. A loss
+Loss. A fall of pwr_chk_good after a wake has started and before the
+clk_core edge at which a park isolates the checker, two cycles before
+pwr_park_ack rises, is a loss. A fall at that edge may be taken either way,
+and a later one is not a loss, though flt_chk_lost can follow it until
+pwr_park_ack rises. After rst_core_n, pwr_chk_good low only delays the wake,
+and once parked VDD_CHK may be switched off without a loss. A loss
 isolates the checker at once, without a clock, and sets a set-dominant latch
 built from VDD gates. flt_chk_lost follows the latch at once, between
 clk_core edges, and STATUS.LOST and FAULT.LOST take it through a two-flop

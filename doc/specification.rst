@@ -899,13 +899,14 @@ and the clamps as the isolation strategy.
 
 Isolation is set by the sequencer, and also at once, without a clock, while
 pwr_chk_good is low. A fall of pwr_chk_good after a wake has started and
-before pwr_park_ack rises is a loss. After rst_core_n, pwr_chk_good low only
-delays the wake, and while the block is parked VDD_CHK may be switched off,
-which sets nothing. A loss, however short, sets a set-dominant latch built
-from VDD gates. flt_chk_lost follows the latch at once, between clk_core
-edges, and the sequencer holds it from the loss until the next wake has
-completed or rst_core_n clears it. The sequencer, STATUS.LOST and FAULT.LOST
-read the latch's output on clk_core through a two-flop synchronizer.
+before the sequencer isolates the checker at the end of a park is a loss.
+After rst_core_n, pwr_chk_good low only delays the wake, and while the block
+is parked VDD_CHK may be switched off, which sets nothing. A loss, however
+short, sets a set-dominant latch built from VDD gates. flt_chk_lost follows
+the latch at once, between clk_core edges, and the sequencer holds it from
+the loss until the next wake has completed or rst_core_n clears it. The
+sequencer, STATUS.LOST and FAULT.LOST read the latch's output on clk_core
+through a two-flop synchronizer.
 
 Credits across isolation
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -917,6 +918,34 @@ loss would leave the fabric with one credit more than the queue can hold. Each
 clamped credit therefore passes two VDD flops on clk_core, and the second
 flop drives both trcS_credit and the CREDIT counter. Whatever the first flop
 resolves to, both see the same value.
+
+The same rule holds for every clamped output that reaches more than one
+register. Each of the following passes one VDD register on clk_core before any
+logic uses it:
+
+* rpt_valid and the report data, which is masked by rpt_valid because the
+  reporter's data registers have no reset;
+* chk_idle, which ends the drain of a park;
+* cfg_busy, cfg_ack, cfg_err and cfg_rdata, which the checker window's bridge
+  reads, and the sequencer through port_idle.
+
+This adds a cycle to a report's way into the log, to the end of the drain
+and to each wait for the port's answer. Each rpt_flag bit sets only its own
+FAULT bit, so it is sampled directly and the fault latency is unchanged. The
+checker's scan_out reaches only its port.
+
+A bus captured at the edge at which its clamp falls can still keep part of
+its value, so after a loss of VDD_CHK the last log entry can have some bits
+cleared. The window bridge therefore holds the port's answer for two cycles
+after its capture and turns it into SLVERR with data 0 if the synchronized
+loss is high in either. A clamp can cut a captured bit only if the loss latch
+set before the capture edge's hold time ended, so the synchronizer's first
+flop takes the set latch at the next edge at the latest and the synchronized
+loss is high in the second cycle after the capture. An access that completes
+with OKAY was therefore captured before any clamp fell and carries the
+checker's full data. The capture and the hold add three cycles to a
+checker-window access that reaches the port (four to a STAGE write with byte
+lanes off).
 
 Park and wake
 ~~~~~~~~~~~~~
@@ -931,7 +960,8 @@ A park keeps every verdict. With pwr_park_req high the sequencer:
 #. when CTRL.SAVE is 1, raises STATUS.SAVE_WAIT and waits for SAVE_DONE, while
    software reads the contexts out with CTX_READ;
 #. isolates the checker, closes its clock gate, asserts its reset, clears
-   CTRL.CHECK_EN and raises pwr_park_ack.
+   CTRL.CHECK_EN and, two cycles later, once any fall of pwr_chk_good before
+   the isolation has passed the loss synchronizer, raises pwr_park_ack.
 
 A park that has started always completes. If pwr_park_req falls before
 pwr_park_ack rises, the wake follows as soon as the park is done, and a

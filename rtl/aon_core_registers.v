@@ -36,6 +36,7 @@ module aon_core_registers (
 
   // checker configuration port
   input  wire        window_open,
+  input  wire        power_lost,       // synchronized lost latch
   output wire        port_idle,
   output reg         cfg_req,
   output reg         cfg_write,
@@ -53,6 +54,8 @@ module aon_core_registers (
   localparam [2:0] ISSUE        = 3'd3;
   localparam [2:0] WAIT_ACK     = 3'd4;
   localparam [2:0] DONE         = 3'd5;
+  localparam [2:0] ANSWER_HOLD  = 3'd6;
+  localparam [2:0] ANSWER_CHECK = 3'd7;
 
   localparam [5:0] INDEX_ARM        = 6'd3;
   localparam [5:0] INDEX_FAULT      = 6'd4;
@@ -67,6 +70,10 @@ module aon_core_registers (
   reg [2:0]  state;
   reg [31:0] register_data;
   reg [6:0]  credit_selected;
+  reg        busy_captured;
+  reg        ack_captured;
+  reg        error_captured;
+  reg [31:0] rdata_captured;
 
   wire register_write;
   wire stage_partial;
@@ -108,6 +115,23 @@ module aon_core_registers (
   assign stage_partial = access_write & (access_index < INDEX_STAGE_END) & (access_wstrb != 4'hF);
   assign byte_mask = {{8{access_wstrb[3]}}, {8{access_wstrb[2]}}, {8{access_wstrb[1]}}, {8{access_wstrb[0]}}};
 
+  // PORT CAPTURE
+  // Isolation can cut the port's answer at any edge, so each bit passes one
+  // register before the access sequence and port_idle use it.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      busy_captured <= 1'b0;
+      ack_captured <= 1'b0;
+      error_captured <= 1'b0;
+      rdata_captured <= 32'd0;
+    end else begin
+      busy_captured <= cfg_busy;
+      ack_captured <= cfg_ack;
+      error_captured <= cfg_err;
+      rdata_captured <= cfg_rdata;
+    end
+  end
+
   // ACCESS SEQUENCE
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -142,18 +166,18 @@ module aon_core_registers (
             access_error <= 1'b1;
             access_rdata <= 32'd0;
             state <= DONE;
-          end else if (!cfg_busy) begin
+          end else if (!busy_captured) begin
             cfg_req <= 1'b1;
             state <= MERGE_WAIT;
           end
         end
         MERGE_WAIT: begin
-          if (cfg_ack && cfg_err) begin
+          if (ack_captured && error_captured) begin
             access_error <= 1'b1;
             access_rdata <= 32'd0;
             state <= DONE;
-          end else if (cfg_ack) begin
-            cfg_wdata <= (access_wdata & byte_mask) | (cfg_rdata & ~byte_mask);
+          end else if (ack_captured) begin
+            cfg_wdata <= (access_wdata & byte_mask) | (rdata_captured & ~byte_mask);
             cfg_write <= 1'b1;
             state <= ISSUE;
           end else if (!window_open) begin
@@ -167,28 +191,35 @@ module aon_core_registers (
             access_error <= 1'b1;
             access_rdata <= 32'd0;
             state <= DONE;
-          end else if (!cfg_busy) begin
+          end else if (!busy_captured) begin
             cfg_req <= 1'b1;
             state <= WAIT_ACK;
           end
         end
         WAIT_ACK: begin
-          if (cfg_ack) begin
-            access_error <= cfg_err;
-            access_rdata <= cfg_rdata;
-            state <= DONE;
+          if (ack_captured) begin
+            access_error <= error_captured;
+            access_rdata <= rdata_captured;
+            state <= ANSWER_HOLD;
           end else if (!window_open) begin
             access_error <= 1'b1;
             access_rdata <= 32'd0;
             state <= DONE;
           end
         end
+        // A loss that cut part of the answer at its capture edge shows on
+        // power_lost in the second cycle after it at the latest, so the
+        // answer is held until then and turned into SLVERR by the loss.
+        ANSWER_HOLD, ANSWER_CHECK: begin
+          if (power_lost) begin
+            access_error <= 1'b1;
+            access_rdata <= 32'd0;
+          end
+          state <= (state == ANSWER_HOLD) ? ANSWER_CHECK : DONE;
+        end
         DONE: begin
           if (!access_request)
             state <= IDLE;
-        end
-        default: begin
-          state <= IDLE;
         end
       endcase
     end
@@ -197,7 +228,7 @@ module aon_core_registers (
   assign access_idle = (state == IDLE) & core_up;
   assign access_done = (state == DONE);
   assign port_idle = (state != MERGE_ISSUE) & (state != MERGE_WAIT) & (state != ISSUE) &
-                     (state != WAIT_ACK) & ~cfg_busy;
+                     (state != WAIT_ACK) & ~busy_captured;
 
   // COMMAND STROBES
   always @(posedge clk) begin

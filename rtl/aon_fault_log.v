@@ -26,6 +26,8 @@ module aon_fault_log (
   reg [40:0] entry [0:15];
   reg [3:0]  head;
   reg [3:0]  tail;
+  reg        report_captured;
+  reg [40:0] entry_captured;
 
   wire        log_full;
   wire        pop_entry;
@@ -51,10 +53,26 @@ module aon_fault_log (
       fault_lost <= 1'b0;
   end
 
+  // REPORT CAPTURE
+  // Isolation can cut the report channel at any edge, so the channel is
+  // taken into one register per bit before any logic uses it. The data is
+  // masked by its valid because the checker's report registers have no
+  // reset.
+  always @(posedge clk) begin
+    if (!rst_n)
+      report_captured <= 1'b0;
+    else
+      report_captured <= report_valid;
+  end
+
+  always @(posedge clk) begin
+    entry_captured <= {report_source, report_cause, report_task, report_core} & {41{report_valid}};
+  end
+
   // LOG POINTERS
   assign log_full = log_count[4];
   assign pop_entry = pop & (log_count != 5'd0);
-  assign push_entry = report_valid & (~log_full | pop_entry);
+  assign push_entry = report_captured & (~log_full | pop_entry);
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -71,7 +89,7 @@ module aon_fault_log (
   always @(posedge clk) begin
     if (!rst_n)
       log_overflow <= 1'b0;
-    else if (report_valid && !push_entry)
+    else if (report_captured && !push_entry)
       log_overflow <= 1'b1;
     else if (pop)
       log_overflow <= 1'b0;
@@ -80,7 +98,7 @@ module aon_fault_log (
   // LOG STORAGE
   always @(posedge clk) begin
     if (push_entry)
-      entry[tail] <= {report_source, report_cause, report_task, report_core};
+      entry[tail] <= entry_captured;
   end
 
   // The storage has no reset, so the head is read as zero when the log is

@@ -39,9 +39,25 @@ module aon_sequencer (
   // 16 edges with rst high after the gate opens.
   localparam [4:0] HOLD_LAST = 5'd16;
 
+  // Isolation is held for two cycles before the park completes. A fall of
+  // pwr_chk_good before the isolation has then passed the loss synchronizer,
+  // so it ends the park as a loss.
+  localparam [4:0] ISOLATE_LAST = 5'd1;
+
   reg [3:0] state;
   reg [3:0] state_next;
   reg [4:0] hold_count;
+  reg       idle_captured;
+
+  // IDLE CAPTURE
+  // Isolation can cut chk_idle at any edge, so it passes one register
+  // before it decides the state and every registered output.
+  always @(posedge clk) begin
+    if (!rst_n)
+      idle_captured <= 1'b0;
+    else
+      idle_captured <= checker_idle;
+  end
 
   // NEXT STATE
   always @(*) begin
@@ -84,9 +100,9 @@ module aon_sequencer (
       DRAIN: begin
         if (power_lost)
           state_next = LOSS;
-        else if (checker_idle && port_idle && save_enable)
+        else if (idle_captured && port_idle && save_enable)
           state_next = SAVE_WAIT;
-        else if (checker_idle && port_idle)
+        else if (idle_captured && port_idle)
           state_next = ISOLATE;
       end
       SAVE_WAIT: begin
@@ -104,7 +120,7 @@ module aon_sequencer (
       ISOLATE: begin
         if (power_lost)
           state_next = LOSS;
-        else
+        else if (hold_count == ISOLATE_LAST)
           state_next = PARKED;
       end
       LOSS: begin
@@ -123,7 +139,7 @@ module aon_sequencer (
       hold_count <= 5'd0;
     end else begin
       state <= state_next;
-      if (state_next == WAKE_HOLD && state == WAKE_HOLD)
+      if (state_next == state && (state == WAKE_HOLD || state == ISOLATE))
         hold_count <= hold_count + 5'd1;
       else
         hold_count <= 5'd0;

@@ -522,6 +522,7 @@ module dungloe (
     .log_pop(log_pop),
     .save_done(save_done),
     .window_open(checker_live),
+    .power_lost(power_lost),
     .port_idle(port_idle),
     .cfg_req(checker_cfg_req),
     .cfg_write(checker_cfg_write),

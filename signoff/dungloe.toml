@@ -104,4 +104,16 @@ reason = "asserted asynchronously, released through the clk_cfg reset synchronis
 [[crossing]]
 scheme = "other"
 from = ["pwr_chk_good"]
-reason = "isolation without a clock: a low pwr_chk_good sets the loss latch, which forces every checker output's AND clamp to 0 at once (architecture, power domains). The registers behind the clamps then read the safe value 0; one that samples on the clamp's edge may take either value for that cycle, when the checker's outputs are being lost anyway. The loss reaches the sequencer through the synchroniser above, and the wake sequence restores the credits from the always-on counters. Tested by the bench's power-cycle runs and the four-state power cycle on the netlist, not by this check"
+to = [
+  "g_credit[*].u_credit.capture_reg",
+  "g_credit[*].u_credit.owed[*]_reg",
+  "fault[*]_reg",
+  "u_fault_log.report_captured_reg",
+  "u_fault_log.entry_captured[*]_reg",
+  "u_sequencer.idle_captured_reg",
+  "u_core_registers.busy_captured_reg",
+  "u_core_registers.ack_captured_reg",
+  "u_core_registers.error_captured_reg",
+  "u_core_registers.rdata_captured[*]_reg",
+]
+reason = "isolation without a clock: a low pwr_chk_good sets the loss latch, which forces every checker output's AND clamp to 0 at once, so a clamp output can fall close to a clk_core edge (specification, credits across isolation). Each clamped output that reaches a register is taken by these alone, one register per bit: the first credit flop, FAULT, the report channel's capture (its data masked by its valid), chk_idle's capture in the sequencer and the window bridge's capture of cfg_busy, cfg_ack, cfg_err and cfg_rdata. One that samples on the clamp's edge may take either value, and all logic behind it sees that one value, so a bus taken at that edge after a loss can keep part of its value. The owed count of the credit refill also reads the credit clamp, in the choice between a checker credit and an owed one; the first credit flop takes 1 either way, the owed count can only end one low, and the wake's resync rewrites it from the CREDIT counter. The loss reaches the sequencer through the synchroniser above. Tested by the bench's power-cycle runs and the four-state power cycle on the netlist, not by this check"
