@@ -516,3 +516,70 @@ recorded in the runs table.
        (5 endpoints) to +20.1 ps on the extraction with 50 swaps in two
        rounds; hold -14.7 ps unchanged; a resize in the round stops it;
        run 43: -8.3 ps to +20.3 ps in sign-off's slack with 46 swaps
+   * - 45
+     - Core c runs task U through four legal records, then sends a record
+       of a task never written (cause 1), or core b waits 1,024 cycles for
+       a task held by core a (cause 8). The faulting switch ends the slot
+       without writing U (or b's old task) back, and the re-arm writes
+       nothing back, so the task's next switch-in on any core takes up its
+       context from before the four records.
+     - serious
+     - A switch that faults with cause 1 or 8 saves the old task as any
+       switch does, at once or, while the leave is blocked, in the first
+       compare cycle in which it is free; until then the core still owns
+       the task (interface, Verdict rules).
+     - bench run rearm (switch_save: every core, depths 2 to 6, four core
+       pairs for cause 8, causes 2 to 7 as a control); fails on the RTL
+       before the fix with 12 errors, as do shared_code, fault_latency,
+       resets, park_wake, migration and random once the model saves the
+       old task on every switch
+   * - 46
+     - Every stream offers a record in every cycle it holds a credit, each
+       naming another task than the one before. The context store then
+       never has a cycle with no switch-in read or write-back, and a
+       CTX_READ or CTX_WRITE waits for ever, with every AXI access behind
+       it (0.705 switches per cycle and above).
+     - serious
+     - A context command that has waited gets a turn of its own at the
+       store: switches to a written task wait from its sixth cycle, and in
+       its eighth the reads wait and it goes, after one queued write-back
+       of its task (specification, Configuration port; interface, Checker
+       window).
+     - bench run axi (ctx_starve, 0.88 switches per cycle): CTX_READ and
+       CTX_WRITE answered 22 cycles after their handshakes against the
+       bound of 24; before the fix, not in 2,000 cycles
+   * - 47
+     - pwr_chk_good falls in the cycle of a fault report, of the drain's
+       end or of a checker-window answer. The clamp output can fall
+       between the setup times of two registers that read it (the log's
+       tail and count, the sequencer's state bits, the bridge's state and
+       data), so they disagree: a log that names other faults than it
+       counts, a park acknowledged without the loss, a read answered OKAY
+       with part of its data cleared.
+     - serious
+     - Each clamped output that reaches more than one register passes one
+       VDD register first; the bridge holds the port's answer two cycles
+       and turns it into SLVERR if the synchronized loss rises; ISOLATE
+       lasts two cycles so that a fall before the isolation reaches the
+       sequencer (specification, Credits across isolation and Power
+       domains).
+     - signoff's crossings check with the pwr_chk_good entry narrowed to
+       its capture registers: 781 unlisted crossings on the RTL before the
+       fix, none after (synthesized top); bench run power_loss
+       (loss_events: a loss swept across reports, the drain's end and
+       window answers), which failed before the fix on a fall one cycle
+       before pwr_park_ack rose
+   * - 48
+     - Known gaps left by rows 45 and 47. A re-arm that reaches a core
+       while the save of row 45 is still blocked (a few cycles after the
+       fault) writes nothing back, so that save is lost. When a re-arm
+       meets a switch that goes ahead in the same compare cycle, the
+       engine's ownership drops one cycle before the write-back shows at
+       the context port, so another core could take the task up from its
+       stale hot state in that cycle. The owed-credit count still reads
+       the credit clamp directly and can end one low, which the wake's
+       resync rewrites. After a loss the last log entry can have bits
+       cleared.
+     - moderate
+     - None yet; the last two are stated in the specification.
+     - found by reading the RTL; no bench run reaches the first two

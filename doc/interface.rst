@@ -288,9 +288,12 @@ last switch away (or its last CTX_WRITE). The response to a command is given
 when it has completed, so a STAGE read after a PROG_READ or CTX_READ response
 returns the word read. A context write that follows a switch-out of the same
 task is ordered after it, and a CTX_READ of a task whose write-back is still
-pending returns the written-back state. A CTX_WRITE or CTX_READ is answered
-at most 12 cycles after it reaches the checker, counted from cfg_req to
-cfg_ack at the checker partition port, whatever the trace does.
+pending returns the written-back state. Whatever the trace does, a CTX_WRITE or CTX_READ
+is answered at most 24 clk_core cycles after its AXI handshake (the edge at
+which the slave holds both the address and the data), and 14 cycles after it
+when the context store is free. The checker serves it at most 9 cycles later
+than with the store free (specification, Configuration port), and the
+response waits at most one more cycle for a clk_cfg edge.
 
 Faults and power
 ----------------

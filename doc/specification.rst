@@ -284,8 +284,9 @@ count from the cycle in which the request reaches the store:
 
 The command thus reaches the store by cycle 9. With the request register
 before it and the acknowledge and completion registers after it, cfg_ack
-follows cfg_req by at most 12 cycles, the bound given in the interface
-document (section Checker window). The turn adds no store cycle, since it
+follows cfg_req by at most 12 cycles, 9 more than when the command goes in
+cycle 0, which gives the bound of the interface document (section Checker
+window). The turn adds no store cycle, since it
 only moves the command and one write-back ahead of the queue, and a switch to
 a task held for a CTX_WRITE is delayed by at most 4 cycles.
 
@@ -1484,12 +1485,16 @@ has a watchdog, and all twelve runs take under 40 s together on the RTL.
    * - power_loss
      - loss of pwr_chk_good, a short dip, a loss during a park, a pending
        checker read answered SLVERR, a record of an unwritten task faulting
-       task_invalid after the wake
+       task_invalid after the wake; a loss swept across fault reports, the
+       park drain's end and checker-window answers, with the log, the loss
+       flags and each answer (SLVERR or full data) checked
      -
    * - rearm
      - fault on one core, context rewrite and re-arm while the others run,
        no false fault, and each of the 56 tasks switched in after the
-       context writes of all the others
+       context writes of all the others; a switch faulting task_invalid and
+       one timing out task_busy after the old task has moved on, then
+       CTX_READ of the old task against the model
      -
    * - migration
      - a task moving with a backlog on the old core (the wait, no false
@@ -1505,7 +1510,8 @@ has a watchdog, and all twelve runs take under 40 s together on the RTL.
      - unmapped and unaligned addresses, program write while enabled,
        CTX_WRITE of a busy task, checker window while off, wstrb on CTRL, AW
        and W in either order, back-to-back transfers, log fill, overflow and
-       pop
+       pop; CTX_READ and CTX_WRITE within the Checker window bound while
+       every core switches task on every record
      -
    * - credits
      - 64 credits after rst_core_n with the fabric reset with it, CREDIT

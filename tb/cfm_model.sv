@@ -139,8 +139,6 @@ package cfm_model_pkg;
 
     bit enabled;
     string last_note;
-    bit switch_had_old;       // the record being decided switched away from a task
-    bit [5:0] switch_old;
 
     function new();
       checker_reset();
@@ -302,25 +300,24 @@ package cfm_model_pkg;
       v.task_id = task_id;
       v.source = source;
       last_note = "";
-      switch_had_old = 0;
 
       if (!enabled || faulted[c]) begin
         v.dropped = 1;
         return v;
       end
 
-      // Task switch
+      // Task switch. The old task is saved even when the switch faults.
       if (!has_task[c] || current[c] != task_id) begin
         v.switched = 1;
+        if (has_task[c] && !handed_over[c]) begin
+          saved[current[c]] = live[c];
+        end
         other = busy_core(c, task_id);
         if (other >= 0) begin
           v.waited = 1;
           if (!wait_resolves) begin
-            // The old task's save around a timed-out wait is not specified.
-            if (has_task[c] && !handed_over[c]) begin
-              saved_known[current[c]] = 0;
-            end
             has_task[c] = 0;
+            handed_over[c] = 0;
             faulted[c] = 1;
             v.cause = CAUSE_TASK_BUSY;
             return v;
@@ -328,11 +325,6 @@ package cfm_model_pkg;
           saved[task_id] = live[other];
           saved_known[task_id] = 1;
           handed_over[other] = 1;
-        end
-        if (has_task[c] && !handed_over[c]) begin
-          saved[current[c]] = live[c];
-          switch_had_old = 1;
-          switch_old = current[c];
         end
         handed_over[c] = 0;
         has_task[c] = 1;
@@ -420,14 +412,9 @@ package cfm_model_pkg;
       return v;
     endfunction
 
-    // Whether a faulting switch saved the old task first is not specified,
-    // so its saved state is left open.
     function verdict_t fail(int c, verdict_t v, int cause);
       v.cause = cause[3:0];
       faulted[c] = 1;
-      if (switch_had_old) begin
-        saved_known[switch_old] = 0;
-      end
       return v;
     endfunction
   endclass

@@ -639,6 +639,8 @@ module dungloe_tb;
   bit fall_allowed [8];
   logic [7:0] flt_prev = 8'h00;
   bit monitor_on = 1'b0;
+  bit fault_watch = 1'b1;     // flt_core rises checked against the model
+  verdict_t fault_trail [$];  // faulting verdicts in the order sent
   int cause_seen [9];
   int max_strict_latency = -1;
   int strict_count = 0;
@@ -830,6 +832,7 @@ module dungloe_tb;
       count_pass++;
     end else begin
       count_fault++;
+      fault_trail.push_back(v);
       expect_new(s, v, cycle + 1, ahead, empty, bound);
     end
     if (want_cause != 0 && (v.dropped || v.cause != want_cause)) begin
@@ -926,7 +929,7 @@ module dungloe_tb;
 
   always @(negedge clk_core) begin
     if (model != null) begin
-      if (monitor_on) begin
+      if (monitor_on && fault_watch) begin
         watch_faults();
       end
       for (int s = 0; s < 8; s++) begin
@@ -4200,14 +4203,771 @@ module dungloe_tb;
     scan_core_reset();
   endtask
 
+  // SAVE ON A FAULTING SWITCH
+
+  task automatic ctx_read_back(int task_id, output context_t ctx);
+    bit [1:0] resp;
+    bit [31:0] word [3];
+    axi_lock();
+    wr_nl(REG_CTX_READ, 32'(task_id), OKAY, resp);
+    for (int k = 0; k < 3; k++) begin
+      rd_nl(REG_STAGE0 + 16'(4 * k), word[k], OKAY, resp);
+    end
+    axi_unlock();
+    forget_stage();
+    ctx = {word[2][29:0], word[1], word[0]};
+  endtask
+
+  // Two calls and two branches in a random order, the first a switch to the
+  // task. Returns the task's state after them.
+  task automatic four_records(int c, int task_id, output context_t after);
+    op_t kinds [4];
+    kinds = '{OP_CALL, OP_CALL, OP_BRANCH, OP_BRANCH};
+    for (int i = 3; i > 0; i--) begin
+      int j;
+      op_t held;
+      j = $urandom_range(i);
+      held = kinds[i];
+      kinds[i] = kinds[j];
+      kinds[j] = held;
+    end
+    for (int i = 0; i < 4; i++) begin
+      push(c, kinds[i], task_id, 0, i == 0);
+    end
+    wait_idle(1 << c);
+    if (!model.has_task[c] || model.current[c] != task_id || model.faulted[c]) begin
+      bench_error($sformatf("bench: core %0d does not hold task %0d after its four records", c, task_id));
+    end
+    after = model.live[c];
+  endtask
+
+  function automatic string context_text(context_t ctx);
+    return $sformatf("pointer %0d depth %0d stack %h", ctx_pointer(ctx), ctx_depth(ctx), ctx[79:0]);
+  endfunction
+
+  task automatic check_saved(int task_id, context_t after, string what);
+    context_t got;
+    if (!model.saved_known[task_id] || !same_context(model.saved[task_id], after)) begin
+      bench_error($sformatf("bench: model holds task %0d as %s, not its state after its four records", task_id,
+                            context_text(model.saved[task_id])));
+    end
+    ctx_read_back(task_id, got);
+    if (!same_context(got, after)) begin
+      bench_error($sformatf("%s: CTX_READ of task %0d gave %s, not its state after its four records, %s", what,
+                            task_id, context_text(got), context_text(after)));
+    end
+  endtask
+
+  task automatic test_switch_save();
+    int holders [4];
+    int takers [4];
+    power_on();
+    standard_setup(8, 1000);
+
+    // Control: the switch goes ahead and the new task's record faults
+    for (int c = 0; c < 8; c++) begin
+      int u;
+      int w;
+      int cause;
+      context_t after;
+      u = 24 + c;
+      w = 32 + c;
+      cause = 2 + (c + seed) % 6;
+      task_bank[u] = c % 4;
+      set_depth(u, 2 + c % 5, 2 + c % 5);
+      ctx_load(u, fresh_context(u));
+      task_bank[w] = c % 4;
+      case (cause)
+        CAUSE_STACK_OVERFLOW: set_depth(w, 8, 8);
+        CAUSE_STACK_UNDERFLOW: set_depth(w, 0, 0);
+        CAUSE_RETURN_TARGET: set_depth(w, 1, 3);
+        default: set_depth(w, 0, 3);
+      endcase
+      need_call[w] = cause == CAUSE_STACK_OVERFLOW;
+      ctx_load(w, fresh_context(w));
+      four_records(c, u, after);
+      push(c, OP_CAUSE, w, cause, 1);
+      wait_rise(c);
+      wait_idle(1 << c);
+      drain_log(c);
+      check_saved(u, after, $sformatf("core %0d left task %0d with a switch to task %0d that faulted %s", c, u, w,
+                                      cause_name(cause)));
+      arm_cores(9'(1 << c));
+      refresh_contexts(c);
+    end
+
+    // Task u left by a switch to an unwritten task
+    for (int c = 0; c < 8; c++) begin
+      int u;
+      int depth;
+      context_t after;
+      u = 24 + c;
+      depth = 2 + (c + seed) % 5;
+      task_bank[u] = c % 4;
+      set_depth(u, depth, depth);
+      need_call[u] = 1;
+      ctx_load(u, fresh_context(u));
+      four_records(c, u, after);
+      push(c, OP_CAUSE, u, CAUSE_TASK_INVALID, 1);
+      wait_rise(c);
+      wait_idle(1 << c);
+      drain_log(c);
+      check_saved(u, after, $sformatf("core %0d left task %0d (depth %0d) with a task_invalid switch to task %0d",
+                                      c, u, depth, 56 + c));
+      arm_cores(9'(1 << c));
+      refresh_contexts(c);
+    end
+
+    // Task v left by a switch to a task that another core keeps
+    holders = '{0, 6, 3, 4};
+    takers = '{5, 1, 7, 2};
+    for (int i = 0; i < 4; i++) begin
+      int a;
+      int b;
+      int t;
+      int v;
+      int depth;
+      context_t after;
+      a = holders[i];
+      b = takers[i];
+      t = 40 + i;
+      v = 44 + i;
+      depth = 2 + (2 * i + seed) % 5;
+      task_bank[t] = a % 4;
+      set_depth(t, 0, 3);
+      need_call[t] = 0;
+      ctx_load(t, fresh_context(t));
+      task_bank[v] = b % 4;
+      set_depth(v, depth, depth);
+      need_call[v] = 1;
+      ctx_load(v, fresh_context(v));
+      push(a, OP_BRANCH, t, 0, 1);
+      wait_idle(1 << a);
+      four_records(b, v, after);
+      push(b, OP_BRANCH, t, CAUSE_TASK_BUSY, 1);
+      wait_rise(b, 1400);
+      wait_idle(1 << b);
+      drain_log(b);
+      check_saved(v, after, $sformatf("core %0d left task %0d (depth %0d) with a switch to task %0d, held by core %0d, that faulted task_busy",
+                                      b, v, depth, t, a));
+      arm_cores(9'(1 << b));
+      refresh_contexts(b);
+      push(a, OP_BRANCH, pool[a][0], 0, 1);
+      wait_idle(1 << a);
+    end
+  endtask
+
+  // CONFIGURATION PORT UNDER TASK SWITCHES
+
+  // Longest wait for a CTX_READ or CTX_WRITE, in clk_core cycles from the
+  // edge of its AXI write handshake (the later of AW and W) to the edge of
+  // its B handshake
+  localparam int CTX_COMMAND_BOUND = 24;  // interface, Checker window
+
+  // The traffic is paused when a command has waited this long, so that the
+  // command completes and the run goes on.
+  localparam int CTX_COMMAND_GIVE_UP = 2000;
+
+  bit command_starved;
+  int starved_credits;        // credits returned up to the give-up
+  int starved_cycle;
+
+  // Both handshakes are seen at the falling edge before the clk_cfg rise
+  // that takes them, which is clk_core edge cycle + 1.
+  task automatic timed_command(bit [15:0] addr, bit [31:0] data, output int latency, output bit [1:0] resp);
+    int taken;
+    bit aw_seen;
+    bit w_seen;
+    bit finished;
+    taken = -1;
+    latency = -1;
+    aw_seen = 0;
+    w_seen = 0;
+    finished = 0;
+    command_starved = 0;
+    fork
+      begin
+        wr_nl(addr, data, OKAY, resp);
+        finished = 1;
+      end
+      while (!finished) begin
+        @(negedge clk_core);
+        if (clk_cfg === 1'b0) begin
+          if (taken >= 0 && latency < 0 && axi_bvalid === 1'b1) begin
+            latency = cycle + 1 - taken;
+          end
+          aw_seen |= axi_awvalid && axi_awready === 1'b1;
+          w_seen |= axi_wvalid && axi_wready === 1'b1;
+          if (taken < 0 && aw_seen && w_seen) begin
+            taken = cycle + 1;
+          end
+          if (taken >= 0 && latency < 0 && !command_starved && cycle + 1 - taken >= CTX_COMMAND_GIVE_UP) begin
+            command_starved = 1;
+            starved_credits = credit_total();
+            starved_cycle = cycle;
+            pause_all();
+          end
+        end
+      end
+    join
+  endtask
+
+  function automatic void judge_command(string what, int latency);
+    $display("%s answered %0d cycles after its handshake", what, latency);
+    if (command_starved) begin
+      bench_error($sformatf("%s not answered within %0d cycles of its handshake under task switches (bound %0d), answered %0d cycles after it once the traffic stopped",
+                            what, CTX_COMMAND_GIVE_UP, CTX_COMMAND_BOUND, latency));
+    end else if (latency < 0 || latency > CTX_COMMAND_BOUND) begin
+      bench_error($sformatf("%s answered %0d cycles after its handshake under task switches, bound %0d", what,
+                            latency, CTX_COMMAND_BOUND));
+    end
+  endfunction
+
+  function automatic void report_switch_rate(string when, int switches, int cycles);
+    $display("switch rate %s: %0.3f per cycle over the block (%0d switches in %0d cycles)", when,
+             real'(switches) / real'(cycles), switches, cycles);
+  endfunction
+
+  // Core c runs tasks c, c + 8, c + 16 and c + 24 from bank c mod 4, and
+  // every record names a task other than the one before it. Task 48 belongs
+  // to no core.
+  task automatic test_ctx_starve();
+    int spare;
+    int latency;
+    int base;
+    int start;
+    bit [1:0] resp;
+    bit [31:0] word [3];
+    context_t ctx;
+    context_t written;
+    power_on();
+    read_engines();
+    for (int b = 0; b < 4; b++) begin
+      build_bank(b, 10, 500, b == 0);
+    end
+    for (int c = 0; c < 8; c++) begin
+      pool[c].delete();
+      for (int k = 0; k < 4; k++) begin
+        int t;
+        t = c + 8 * k;
+        pool[c].push_back(t);
+        task_bank[t] = c % 4;
+        set_depth(t, 0, 3);
+        need_call[t] = 0;
+      end
+    end
+    spare = 48;
+    task_bank[spare] = 1;
+    set_depth(spare, 0, 3);
+    need_call[spare] = 0;
+    load_banks(0, 3);
+    load_pool_contexts();
+    ctx_load(spare, fresh_context(spare));
+    set_check(1);
+
+    // Idle reference
+    axi_lock();
+    timed_command(REG_CTX_READ, 32'(spare), latency, resp);
+    axi_unlock();
+    $display("CTX_READ with no traffic answered %0d cycles after its handshake", latency);
+
+    // Switches on every record at full rate
+    gen_all(100, 1000, 0);
+    wait_cycles(500);
+    base = credit_total();
+    start = cycle;
+    wait_cycles(1500);
+    report_switch_rate("before the commands", credit_total() - base, cycle - start);
+
+    // CTX_READ of the spare task
+    base = credit_total();
+    start = cycle;
+    axi_lock();
+    timed_command(REG_CTX_READ, 32'(spare), latency, resp);
+    for (int k = 0; k < 3; k++) begin
+      rd_nl(REG_STAGE0 + 16'(4 * k), word[k], OKAY, resp);
+    end
+    axi_unlock();
+    forget_stage();
+    if (command_starved) begin
+      report_switch_rate("while the CTX_READ waited", starved_credits - base, starved_cycle - start);
+    end else begin
+      report_switch_rate("during the CTX_READ", credit_total() - base, cycle - start);
+    end
+    judge_command($sformatf("CTX_READ of task %0d", spare), latency);
+    ctx = {word[2][29:0], word[1], word[0]};
+    if (!same_context(ctx, model.saved[spare])) begin
+      bench_error($sformatf("CTX_READ of task %0d under task switches gave %s, written %s", spare, context_text(ctx),
+                            context_text(model.saved[spare])));
+    end
+    if (command_starved) begin
+      wait_idle(8'hFF);
+      gen_all(100, 1000, 0);
+      wait_cycles(1000);
+    end
+
+    // CTX_WRITE of the spare task
+    written = fresh_context(spare);
+    base = credit_total();
+    start = cycle;
+    axi_lock();
+    stage_word({162'b0, written});
+    timed_command(REG_CTX_WRITE, 32'(spare), latency, resp);
+    if (resp == OKAY) begin
+      void'(model.ctx_write(6'(spare), written));
+    end
+    axi_unlock();
+    if (command_starved) begin
+      report_switch_rate("while the CTX_WRITE waited", starved_credits - base, starved_cycle - start);
+    end else begin
+      report_switch_rate("during the CTX_WRITE", credit_total() - base, cycle - start);
+    end
+    judge_command($sformatf("CTX_WRITE of task %0d", spare), latency);
+    wait_cycles(300);
+    stop_traffic();
+    ctx_check(spare, ctx);
+  endtask
+
+  // LOSS AT CHECKER EVENTS
+
+  int ready_cycle = 0;         // last cycle in which chk_ready rose
+  logic ready_prev = 1'b0;
+
+  always @(negedge clk_core) begin
+    if (chk_ready === 1'b1 && ready_prev !== 1'b1) begin
+      ready_cycle = cycle;
+    end
+    ready_prev = chk_ready;
+  end
+
+  // Returns just after a clk_core rise an even number of cycles after the
+  // last rise of chk_ready, so that the cores' compare slots fall alike in
+  // every trial. Items queued now are offered at the next falling edge.
+  task automatic align_parity();
+    do begin
+      @(posedge clk_core);
+      #0.1;
+    end while (((cycle - ready_cycle) & 1) != 0);
+  endtask
+
+  // A loss must show on flt_chk_lost until the wake, whatever the park does
+  // meanwhile, and in FAULT.LOST and STATUS.LOST. A fall that is not a loss
+  // shows nowhere once pwr_park_ack is high; before that flt_chk_lost may
+  // follow it.
+  task automatic check_loss_recorded(bit was_loss, string when);
+    bit [31:0] data;
+    if (was_loss) begin
+      check_loss_flags();
+    end
+    for (int i = 0; i < 40; i++) begin
+      if (was_loss && flt_chk_lost !== 1'b1) begin
+        bench_error($sformatf("%s: flt_chk_lost low again before any wake (pwr_park_ack %b)", when, pwr_park_ack));
+        break;
+      end
+      if (!was_loss && flt_chk_lost !== 1'b0 && pwr_park_ack === 1'b1) begin
+        bench_error($sformatf("%s: flt_chk_lost high with pwr_park_ack, after a fall that is no loss", when));
+        break;
+      end
+      @(negedge clk_core);
+    end
+    rd(REG_FAULT, data);
+    if (data[8] !== was_loss) begin
+      bench_error($sformatf("%s: FAULT.LOST reads %0d after %s", when, data[8], was_loss ? "a loss" : "a park"));
+    end
+    rd(REG_STATUS, data);
+    if (data[STATUS_LOST] !== was_loss) begin
+      bench_error($sformatf("%s: STATUS.LOST reads %0d after %s", when, data[STATUS_LOST],
+                            was_loss ? "a loss" : "a park"));
+    end
+  endtask
+
+  task automatic wake_after_fall(bit was_loss);
+    pwr_chk_good = 1'b1;
+    pwr_park_req = 1'b0;
+    if (was_loss) begin
+      check_wake_after_loss();
+    end else begin
+      wake();
+      wait_idle(8'hFF, 600);
+      rd_check(REG_FAULT, 32'h0, 32'h100, "FAULT.LOST after a park and a wake");
+    end
+    forget_stage();
+  endtask
+
+  // The log must hold the oldest faults sent, in order and whole, each with
+  // its FAULT bit set, and no others. All of them when the park completed.
+  task automatic check_log_after_fall(verdict_t sent[$], bit all_kept, string when, output int held);
+    bit [31:0] fault_bits;
+    bit [31:0] status;
+    bit [31:0] entry;
+    bit [31:0] source;
+    bit [7:0] sent_cores;
+    sent_cores = '0;
+    foreach (sent[i]) begin
+      sent_cores[sent[i].core] = 1'b1;
+    end
+    rd(REG_FAULT, fault_bits);
+    rd(REG_LOG_STATUS, status);
+    held = int'(status[4:0]);
+    if (verbose) begin
+      $display("%s: log holds %0d of %0d faults, FAULT %h", when, held, sent.size(), fault_bits);
+    end
+    if (status[8] || held > sent.size() || (all_kept && held != sent.size())) begin
+      bench_error($sformatf("%s: LOG_STATUS %h with %0d faults sent", when, status, sent.size()));
+    end
+    if ((fault_bits[7:0] & ~sent_cores) != 8'h00) begin
+      bench_error($sformatf("%s: FAULT %h names cores that sent no fault (%b)", when, fault_bits, sent_cores));
+    end
+    for (int i = 0; i < held && i < sent.size(); i++) begin
+      rd(REG_LOG_ENTRY, entry);
+      rd(REG_LOG_SOURCE, source);
+      if (!entry[16] || entry[2:0] != sent[i].core || entry[8:3] != sent[i].task_id || entry[12:9] != sent[i].cause ||
+          source[27:0] != sent[i].source) begin
+        bench_error($sformatf("%s: log entry %0d of %0d reads %h source %h, fault %0d sent was core %0d task %0d cause %0d source %h",
+                              when, i, held, entry, source, i, sent[i].core, sent[i].task_id, sent[i].cause,
+                              sent[i].source));
+      end else if (!fault_bits[sent[i].core]) begin
+        bench_error($sformatf("%s: log holds a fault of core %0d with FAULT[%0d] clear", when, sent[i].core,
+                              sent[i].core));
+      end
+      wr(REG_LOG_POP, 32'h0);
+    end
+    rd_check(REG_LOG_STATUS, 32'h0, 32'h11F, $sformatf("%s: LOG_STATUS after popping the entries counted", when));
+    rd_check(REG_LOG_ENTRY, 32'h0, 32'h10000, $sformatf("%s: LOG_ENTRY.valid after popping the entries counted", when));
+    if (fault_bits[7:0] != 8'h00) begin
+      arm_cores({1'b0, fault_bits[7:0]});
+    end
+  endtask
+
+  // Flags and faults are judged by each trial itself until its wake.
+  task automatic watch_again();
+    cancel_expectations();
+    model_log.delete();
+    flt_prev = flt_core;
+    fault_watch = 1;
+  endtask
+
+  // Records of unwritten tasks on cores x and y, two cycles apart, each a
+  // switch from no task
+  task automatic invalid_pair(int x, int y, output int offer_cycle);
+    item_t item;
+    wait_idle((1 << x) | (1 << y));
+    align_parity();
+    item = new_item(OP_RECORD, 56 + x, CAUSE_TASK_INVALID);
+    item.rec = make_record(6'(56 + x), 2'd0, 28'($urandom), 28'($urandom));
+    pending[x].push_back(item);
+    item = new_item(OP_RECORD, 56 + y, CAUSE_TASK_INVALID);
+    item.rec = make_record(6'(56 + y), 2'd0, 28'($urandom), 28'($urandom));
+    item.gap = 2;
+    pending[y].push_back(item);
+    offer_cycle = cycle;
+  endtask
+
+  // Fault reports: pwr_chk_good falls in each cycle from the first record's
+  // acceptance to well after both faults are logged, which takes in the
+  // cycles of both reports on rpt_valid.
+  task automatic loss_at_reports();
+    int pairs [2][2];
+    pairs = '{'{1, 2}, '{6, 7}};
+    set_check(1);
+    foreach (pairs[p]) begin
+      int x;
+      int y;
+      int first_held;
+      int last_held;
+      x = pairs[p][0];
+      y = pairs[p][1];
+      for (int j = 1; j <= 14; j++) begin
+        int offer;
+        int held;
+        string when;
+        when = $sformatf("loss %0d cycles after core %0d's faulting record (core %0d's two cycles later)", j, x, y);
+        fault_watch = 0;
+        fault_trail.delete();
+        invalid_pair(x, y, offer);
+        while (cycle < offer + j) begin
+          @(negedge clk_core);
+        end
+        lose_power(0.0);
+        pending[y].delete();
+        check_loss_recorded(1, when);
+        wake_after_fall(1);
+        check_log_after_fall(fault_trail, 0, when, held);
+        watch_again();
+        set_check(1);
+        if (j == 1) begin
+          first_held = held;
+        end
+        last_held = held;
+      end
+      if (first_held != 0 || last_held != 2) begin
+        bench_error($sformatf("bench: losses 1 and 14 cycles after the records of cores %0d and %0d left %0d and %0d faults logged, not 0 and 2",
+                              x, y, first_held, last_held));
+      end
+    end
+  endtask
+
+  // Park drain: twenty records on every stream from one cycle, core 5's
+  // tenth and core 2's last faulting, and the park requested with stream 0's
+  // last record. Each core holds one task of depth 0 to 3, so no switch-in
+  // read makes the drain's length vary.
+  task automatic drain_reload();
+    wr(REG_CTRL, 32'h0);
+    model.set_enabled(0);
+    load_banks(0, 3);
+    for (int c = 0; c < 8; c++) begin
+      ctx_load(pool[c][0], fresh_context(pool[c][0]));
+    end
+    set_check(1);
+    for (int c = 0; c < 8; c++) begin
+      push(c, OP_BRANCH, pool[c][0], 0, 1);
+    end
+    wait_idle(8'hFF);
+  endtask
+
+  task automatic drain_burst(output int park_cycle);
+    for (int c = 0; c < 8; c++) begin
+      for (int i = 0; i < 20; i++) begin
+        item_t item;
+        if (c == 5 && i == 9) begin
+          item = new_item(OP_CAUSE, pool[c][0], CAUSE_SOURCE_RANGE);
+        end else if (c == 2 && i == 19) begin
+          item = new_item(OP_CAUSE, pool[c][0], CAUSE_NO_SUCCESSOR);
+        end else begin
+          item = new_item(OP_BRANCH, pool[c][0]);
+        end
+        item.sync = i == 0;
+        item.park_with = c == 0 && i == 19;
+        pending[c].push_back(item);
+      end
+    end
+    park_trigger = 0;
+    align_parity();
+    sync_go = 1;
+    while (!park_trigger) begin
+      @(negedge clk_core);
+    end
+    sync_go = 0;
+    park_cycle = last_send_cycle[0];
+  endtask
+
+  // The drain ends with chk_idle a few cycles before pwr_park_ack rises, so
+  // pwr_chk_good falls in each of the seven cycles before the rise and in the
+  // two after it. The last write-backs and fault reports fall there too.
+  task automatic loss_at_drain_end();
+    int request;
+    int acknowledged;
+    int ack_after;
+    for (int b = 0; b < 4; b++) begin
+      build_bank(b, 3, 500, b == 0);
+    end
+    standard_pools(0);
+
+    // Calibration, a park with no loss
+    drain_reload();
+    fault_trail.delete();
+    drain_burst(request);
+    acknowledged = -1;
+    fork
+      park(0);
+      while (acknowledged < 0 && cycle - request < 3000) begin
+        @(negedge clk_core);
+        if (pwr_park_ack === 1'b1) begin
+          acknowledged = cycle;
+        end
+      end
+    join
+    ack_after = acknowledged - request;
+    $display("park drain: pwr_park_ack %0d cycles after pwr_park_req", ack_after);
+    if (acknowledged < 0 || fault_trail.size() != 2) begin
+      bench_error($sformatf("bench: calibration park gave pwr_park_ack at %0d and %0d faults", acknowledged,
+                            fault_trail.size()));
+    end
+    drain_log(-1);
+    arm_cores({1'b0, flt_core});
+    wake();
+    wait_idle(8'hFF, 600);
+
+    for (int j = -7; j <= 1; j++) begin
+      bit was_loss;
+      int held;
+      string when;
+      when = $sformatf("fall of pwr_chk_good %0d cycles from pwr_park_ack rising", j);
+      drain_reload();
+      fault_watch = 0;
+      fault_trail.delete();
+      drain_burst(request);
+      while (cycle < request + ack_after + j) begin
+        @(negedge clk_core);
+      end
+      // A fall is a loss up to the edge at which the park isolates the
+      // checker, two cycles before pwr_park_ack rises; the falls here come
+      // half a cycle off the edges.
+      was_loss = j <= -3;
+      if ((pwr_park_ack === 1'b1) != (j >= 0)) begin
+        bench_error($sformatf("bench: %s: pwr_park_ack %b, unlike the calibration", when, pwr_park_ack));
+      end
+      lose_power(0.0);
+      check_loss_recorded(was_loss, when);
+      wake_after_fall(was_loss);
+      check_log_after_fall(fault_trail, !was_loss, when, held);
+      watch_again();
+    end
+  endtask
+
+  // Checker window: a read of STAGE word, a CTX_READ or a PROG_READ, with
+  // pwr_chk_good falling loss_at cycles after its handshake edge (none if
+  // negative). Returns the cycles from the handshake edge to the response
+  // edge, both seen at the falling edge before the clk_cfg rise.
+  task automatic window_access(int kind, int word, int loss_at, output int answered, output bit [31:0] data,
+                               output bit [1:0] resp, output bit lost);
+    int taken;
+    bit aw_seen;
+    bit w_seen;
+    bit finished;
+    bit fell;
+    taken = -1;
+    answered = -1;
+    aw_seen = 0;
+    w_seen = 0;
+    finished = 0;
+    fell = 0;
+    data = '0;
+    fork
+      begin
+        case (kind)
+          0: axi_read(REG_STAGE0 + 16'(4 * word), data, resp, lost);
+          1: axi_write(REG_CTX_READ, 32'd5, 4'hF, 0, 0, resp, lost);
+          default: axi_write(REG_PROG_READ, 32'd300, 4'hF, 0, 0, resp, lost);
+        endcase
+        finished = 1;
+      end
+      while (!finished) begin
+        @(negedge clk_core);
+        if (taken >= 0 && loss_at >= 0 && !fell && cycle >= taken + loss_at) begin
+          fell = 1;
+          lose_power(0.0);
+        end
+        if (clk_cfg === 1'b0) begin
+          if (taken >= 0 && answered < 0 && (axi_rvalid === 1'b1 || axi_bvalid === 1'b1)) begin
+            answered = cycle + 1 - taken;
+          end
+          aw_seen |= axi_awvalid && axi_awready === 1'b1;
+          w_seen |= axi_wvalid && axi_wready === 1'b1;
+          if (taken < 0 && ((kind == 0 && axi_arvalid && axi_arready === 1'b1) || (kind != 0 && aw_seen && w_seen))) begin
+            taken = cycle + 1;
+          end
+        end
+      end
+    join
+  endtask
+
+  // Window accesses: pwr_chk_good falls in each cycle from the handshake to
+  // the response, which takes in the cycle of the checker's completion.
+  task automatic loss_at_window_answers();
+    string names [3];
+    names = '{"STAGE read", "CTX_READ", "PROG_READ"};
+    for (int kind = 0; kind < 3; kind++) begin
+      int calibrated;
+      bit [1:0] first_resp;
+      bit [1:0] last_resp;
+      bit [31:0] pattern [8];
+      bit [31:0] data;
+      bit [1:0] resp;
+      bit lost;
+      for (int k = 0; k < 8; k++) begin
+        pattern[k] = ~(32'h1 << (4 * kind + 3 * k));
+        wr(REG_STAGE0 + 16'(4 * k), pattern[k]);
+      end
+
+      // Calibration, no loss
+      axi_lock();
+      window_access(kind, 0, -1, calibrated, data, resp, lost);
+      axi_unlock();
+      if (lost || resp != OKAY || calibrated < 1 || (kind == 0 && data != pattern[0])) begin
+        bench_error($sformatf("bench: %s with no loss: response %0d data %h after %0d cycles", names[kind], resp,
+                              data, calibrated));
+        continue;
+      end
+      if (verbose) begin
+        $display("%s answered %0d cycles after its handshake", names[kind], calibrated);
+      end
+
+      for (int j = 0; j <= calibrated; j++) begin
+        int word;
+        int answered;
+        int held;
+        verdict_t none [$];
+        string when;
+        word = (j + kind) % 8;
+        if (j > 0) begin
+          for (int k = 0; k < 8; k++) begin
+            wr(REG_STAGE0 + 16'(4 * k), pattern[k]);
+          end
+        end
+        when = $sformatf("loss %0d cycles after the handshake of a %s answered after %0d", j, names[kind],
+                         calibrated);
+        fault_watch = 0;
+        axi_lock();
+        window_access(kind, word, j, answered, data, resp, lost);
+        axi_unlock();
+        if (lost) begin
+          bench_error($sformatf("%s: no response", when));
+        end else if (resp == SLVERR) begin
+          if (data != 32'h0) begin
+            bench_error($sformatf("%s: SLVERR with data %h", when, data));
+          end
+        end else if (resp != OKAY) begin
+          bench_error($sformatf("%s: response %0d", when, resp));
+        end else if (kind == 0 && data != pattern[word]) begin
+          bench_error($sformatf("%s: OKAY with data %h, STAGE%0d holds %h", when, data, word, pattern[word]));
+        end
+        if (verbose) begin
+          $display("%s: response %0d data %h", when, resp, data);
+        end
+        if (j == 0) begin
+          first_resp = resp;
+        end
+        last_resp = resp;
+        check_loss_recorded(1, when);
+        wake_after_fall(1);
+        check_log_after_fall(none, 0, when, held);
+        watch_again();
+      end
+      if (first_resp != SLVERR || last_resp != OKAY) begin
+        bench_error($sformatf("bench: %s with losses from its handshake to its response answered %0d first and %0d last, not SLVERR and OKAY",
+                              names[kind], first_resp, last_resp));
+      end
+    end
+  endtask
+
+  task automatic test_loss_events();
+    power_on();
+    loss_at_reports();
+    loss_at_drain_end();
+    loss_at_window_answers();
+  endtask
+
   // TEST DISPATCH
 
   // Each test runs in a process of its own, because the simulator inlines
   // every task into its caller and one process holding all tests compiles
-  // very slowly.
+  // very slowly. The runs rearm, axi and power_loss go on with a second
+  // test, which can also run alone under its own name.
+
+  // The first test's end is checked, then both resets start the second.
+  task automatic next_part();
+    final_checks();
+    contended = 0;
+    credit_block = 0;
+    fault_watch = 1;
+    core_reset_assert();
+    cfg_reset_assert();
+  endtask
 
   bit test_go = 1'b0;
   bit test_done = 1'b0;
+  bit part_done = 1'b0;        // first test of a run that holds two
 
   initial begin
     wait (test_go);
@@ -4253,7 +5013,7 @@ module dungloe_tb;
     wait (test_go);
     if (test_name == "power_loss") begin
       test_power_loss();
-      test_done = 1;
+      part_done = 1;
     end
   end
 
@@ -4261,7 +5021,7 @@ module dungloe_tb;
     wait (test_go);
     if (test_name == "rearm") begin
       test_rearm();
-      test_done = 1;
+      part_done = 1;
     end
   end
 
@@ -4285,7 +5045,7 @@ module dungloe_tb;
     wait (test_go);
     if (test_name == "axi") begin
       test_axi();
-      test_done = 1;
+      part_done = 1;
     end
   end
 
@@ -4305,10 +5065,47 @@ module dungloe_tb;
     end
   end
 
+  initial begin
+    wait (test_go);
+    if (test_name == "rearm") begin
+      wait (part_done);
+      next_part();
+    end
+    if (test_name == "rearm" || test_name == "switch_save") begin
+      test_switch_save();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "axi") begin
+      wait (part_done);
+      next_part();
+    end
+    if (test_name == "axi" || test_name == "ctx_starve") begin
+      test_ctx_starve();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "power_loss") begin
+      wait (part_done);
+      next_part();
+    end
+    if (test_name == "power_loss" || test_name == "loss_events") begin
+      test_loss_events();
+      test_done = 1;
+    end
+  end
+
   function automatic bit known_test(string name);
     case (name)
       "workload", "shared_code", "fault_latency", "resets", "park_wake", "power_loss",
-      "rearm", "migration", "stack", "axi", "credits", "random": return 1;
+      "rearm", "migration", "stack", "axi", "credits", "random", "switch_save", "ctx_starve",
+      "loss_events": return 1;
       default: return 0;
     endcase
   endfunction
