@@ -488,6 +488,24 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      - -
      - -
      - 15,270 M3 pads on tracks; 668 port buffers (2 added, 5 put back)
+   * - 46 the committed flow of bba171d from synthesis, with the route's clean-up rounds and 20 ps more hold margin below the clock gates (91485cb)
+     - `make route-checker THREADS=7` in a clean build folder
+     - repair stage, stopped by RSZ-0060 (max buffer count) after 6,891 hold buffers
+     - 0 failing after the tree; -87.5 at global route, -197.4 before the repair stage's setup pass (router's estimate)
+     - 0
+     - 8,050 endpoints under the margin, worst -75.1, at the start of the hold repair (6,030 gated clock pins at 20 ps more)
+     - 12 after global route (3 on M2 to M4, 8 on M6)
+     - -
+     - 15,270 M3 pads on tracks; 668 port buffers (2 added, 5 put back); place 800 s, tree 899 s, global route 1,354 s
+   * - 47 the RTL of 065b10c and b025632 with the flow of 97b26ae (10 ps below the gates again)
+     - `make route-checker THREADS=7` on a clone of 97b26ae, clean build folder
+     - still running when recorded (tree stage)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Run 4's repair_timing table::
 

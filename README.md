@@ -24,6 +24,21 @@ The RTL, the testbench, the flow from synthesis to GDS, the hand-off views
 and the project's own checks are in place at full size. The design is
 **not signed off**.
 
+The RTL has changed since the last layout. Three repairs went in with
+bench tests that fail without them (1594425): a switch that faults
+task_invalid or task_busy now saves the old task (065b10c), context
+commands get a turn at the context store and are answered within 24
+clk_core cycles of their AXI handshake under any trace (b025632), and each
+clamped checker output passes one always-on register before any logic
+uses it, with the crossing entry for pwr_chk_good narrowed to those
+registers (039db78). Both levels' bench runs pass on 1594425 (3,997
+records per 1,000 cycles, fault latency 8 cycles). No layout of this RTL
+has finished: every layout figure below comes from the RTL before these
+commits. Run 47 (`make route-checker` on a clone of 97b26ae) was in the
+checker's tree stage when these lines were written, and run 46, the
+committed flow with 20 ps more hold margin below the clock gates, stopped
+in the repair stage at its buffer limit (runs table).
+
 The checker routes, and the committed flow converges from a clean
 checkout. Run 37 (`make signoff THREADS=8 RECORD=1` on a fresh clone of
 03921f9, build folder empty) routed the checker to zero violations after
@@ -89,8 +104,9 @@ after another).
 | clock | 900 MHz at SS, 5% OCV, 3% setup uncertainty | checker -9.9 ps in signoff's slack (7 endpoints, run 35); -16.4 ps in signoff's slack (5 endpoints, run 37); +20.3 ps in signoff's slack after the ECO round's swaps (run 43, -8.3 ps before); top +24.9 ps (run 35), +34.7 ps (run 37); flat -9.9 ps inside the checker (run 35) | runs 35, 37, 43 |
 | hold | 8 ps at FF (14 ps inside the checker) | checker -10.4 ps at FF in signoff's slack (39 endpoints, run 35), -14.7 ps at FF in signoff's slack (264 endpoints, run 37), -9.6 ps (27 endpoints, run 43); top +8.4 ps (run 35), +8.1 ps (run 37); flat -4.4 ps at FF inside the checker (run 35) | runs 35, 37, 43 |
 | clock tree | signoff's clocks check, clock-pin slew at most 60 ps at TT | checker in signoff's clocks check: run 43 clock-pin slew 62.6 ps at TT on 17 of 11,337 pins, port skew 82.9 ps at SS (212 of 1,028 port registers over); run 37 75.7 ps on 19 pins and 73.9 ps (12 over); run 35: clock-pin slew passes, port skew 56.7 ps at SS against 55.6 ps (1 of 1,029 port registers); run 32 read 130.6 ps slew and 83.0 ps skew; the project's clock-slew script on run 35's final netlists and SPEF: 15 of 18,436 tree pins over 65 ps at SS (worst 103.4 ps at a clock gate), 4 at FF (run 32: 246 and 12) | runs 35, 37, 43 |
-| fault latency | at most 9 cycles | 8 (bench_fault_latency_cycles) | bench, RTL of 81062a1 |
-| throughput | at least 995 records per 1,000 cycles per engine | 999 (3,996 for 4 engines) | bench run workload, RTL of 81062a1 |
+| fault latency | at most 9 cycles | 8 (bench_fault_latency_cycles) | bench, RTL of 81062a1 and of 1594425 |
+| throughput | at least 995 records per 1,000 cycles per engine | 999 (3,996 for 4 engines; 3,997 on 1594425), 996 with shared code | bench run workload, RTL of 81062a1 and of 1594425 |
+| context commands | answered under any trace (interface, Checker window: 24 cycles) | 22 cycles from the handshake with every core switching on every record (0.88 switches per cycle), 14 idle | bench run axi, RTL of 1594425 |
 | instances | about 50,000 | 48,946 checker cells at synthesis; 65,827 + 6,795 standard cells at final without taps and fill (run 35, `make check-slvt`) | runs 35, 37 |
 | utilization | 53% starting, both levels | 53.3% at synthesis (`make check-floorplan`), 59.94% at final (`make check-utilization`, reported only) | runs 11, 35 |
 | SLVT share | at most 25% | checker 4.56% (3,001 of 65,827 cells), top 0% at final (`make check-slvt`) | run 35 |
@@ -165,7 +181,12 @@ Closed:
 - Self-checking testbench with its own reference model: twelve runs pass at
   both levels, with coverage and mutants above their bars (CI at 619e77a,
   5095984 and ce8ec6d; mutants at ce8ec6d: checker 30 of 30, top 28 of 30,
-  the top's survivors without a port-visible difference).
+  the top's survivors without a port-visible difference). The runs now
+  also cover a faulting switch's save (rearm), context commands under
+  task switches at the full rate (axi) and a loss swept across fault
+  reports, the drain's end and window answers (power_loss).
+- The RTL repairs of design review rows 45 to 47 (065b10c, b025632,
+  039db78), each with a bench test that fails without it (1594425).
 - Flow stages from synthesis to GDS, run end to end at both levels in run
   16, and since extended: SLVT for setup repair only, port buffers on the
   partition, the checker's clock tree designed to a 65 ps clock-path limit
@@ -204,6 +225,17 @@ Closed:
   both levels and these checks.
 
 Open (each in signoff/pending or the runs table):
+- The layout of the RTL of 1594425: no level has been laid out with it
+  (run 47 was in the checker's tree stage), so every layout, timing,
+  power and sign-off figure here is of the RTL before 065b10c.
+- Gaps left by the repairs (design review row 48): a re-arm during a
+  blocked save loses the save, and a re-arm meeting a switch in the same
+  compare cycle leaves one cycle in which another core could take the
+  task up stale; no bench run reaches either.
+- The crossings check on the synthesized top (the only top netlist of the
+  new RTL) fails on clock-mux and reset items unrelated to the repairs,
+  as it does on the synthesized netlist before them; it passed on run
+  32's final netlists.
 - The checker's slack on its route: run 43 meets setup after the ECO
   round's threshold-voltage swaps (+20.3 ps at SS in signoff's slack) and
   misses hold by 9.6 ps at FF on 27 endpoints (run 37: -16.4 ps setup and
@@ -214,7 +246,10 @@ Open (each in signoff/pending or the runs table):
   port-register step made it worse (run 43: 82.9 ps on 212) and is
   reverted.
 - The checker's detailed route ends with violations its passes do not
-  clear (run 42: 2 from pass 27 to pass 34; runs 41 and 43: 1).
+  clear (run 42: 2 from pass 27 to pass 34; runs 41 and 43: 1). The route
+  stage now stops at pass 40 and routes the nets of the violations left
+  again in up to three clean-up rounds (91485cb); no route has run with
+  them yet.
 - Clock-pin slew: 17 clock pins over 60 ps at TT in signoff's clocks check
   (run 43, worst 62.6 ps; run 37: 19, 75.7 ps); the project's script last
   ran on run 37 (38 tree pins over 65 ps at SS, worst 96.1 ps).
