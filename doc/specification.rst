@@ -1524,12 +1524,26 @@ has a watchdog, and all twelve runs take under 40 s together on the RTL.
      -
 
 Sign-off's mutation check draws its mutants itself and runs the bench on
-each. Three mutants at the top survive it, and we found no run through the
-top's ports that tells them from the design:
+each. On the RTL of the repairs of design review rows 45 to 47, two
+mutants of the checker survive, and neither has a test that catches it
+yet:
+
+* the context port's cfg_hold term for a waiting CTX_WRITE held at 0, which
+  a switch to the written task in flight at the command's turn would show
+  as an answer later than the interface's bound;
+* one bit of the write-back round robin's precedence held at 0, which
+  grants the slots of cores 1 and 2 together when only they wait right
+  after core 1 was served, and so writes a merged task and context.
+
+At the top a park synchronizer's second stage clocked on the falling edge
+survives as well; it moves the request by one edge, within the
+synchronizer's own uncertainty for an asynchronous input. Three more
+mutants at the top survive, and we found no run through the top's ports
+that tells them from the design:
 
 * the clamp of cfg_rdata bit 26 held open, because the core-side registers
-  read cfg_rdata only while cfg_ack is high, and both clamps share one
-  isolation enable;
+  use the captured cfg_rdata only with the captured cfg_ack high, and both
+  clamps share one isolation enable;
 * bit 3 of the stack pointer's "depth - 3" inverted, which changes only the
   write of stack entry 6 at depth 1, an entry above the depth that a call
   overwrites before any read and that a context read returns as zero (only

@@ -118,8 +118,8 @@ after another).
 | unclamped checker outputs | none | 100 outputs, 100 clamps, on the final top (`make check-clamps`) | runs 32, 35 |
 | scan shift | every chain shifts | partition: 6 chains of 1,889 to 1,890 flops (11,337); top: those six and chains 6 of 930 and 7 of 156 (12,423 scan flops), all pass on the final netlists (`make check-scan`) | runs 32, 35 |
 | four-state power cycle | clean on the final netlist | passes on the final netlists (11,177 cycles, 200 with VDD_CHK off, 15 faults matched, no unknown at any top output or always-on state element) | runs 32, 35 |
-| coverage | 90% lines and branches | checker 100% / 99.5%, top 96.5% / 95.9% (signoff's coverage check, RTL of 81062a1) | `make ci` at 619e77a, 5095984 and ce8ec6d |
-| mutants | 85% of 30, 70% of 20 control | checker 30 of 30, control 20 of 20; top 28 of 30, control 19 of 20, the three survivors without a port-visible difference (specification, Verification) | `make ci` at ce8ec6d |
+| coverage | 90% lines and branches | checker 99.7% / 99.1%, top 97.3% / 96.5% (signoff's coverage check) | `.ci/run` at 1594425 (empty HOME, clean clone) |
+| mutants | 85% of 30, 70% of 20 control | checker 28 of 30, control 20 of 20; top 27 of 30, control 19 of 20; two checker survivors still want tests (specification, Verification) | `.ci/run` at 1594425 |
 
 ### Static IR drop by rail
 
@@ -266,9 +266,14 @@ Open (each in signoff/pending or the runs table):
 - The top's levels check waits on a passing run of the checker.
 - Records of a task still queued on its old core after a migration are not
   ordered (specification, section Open limitations).
-- CI: the check on main at bc92a28 passed in 1,426 s (03921f9: 1,381 s),
-  still above its 20-minute aim, with the partition's placement and the
-  early check on it as the critical path.
+- CI: the check on main at bba171d passed in 1,320 s
+  (bc92a28: 1,426 s), still above its 20-minute aim, with the partition's
+  placement and the early check on it as the critical path. `.ci/run` on
+  a clean clone of 1594425 passed all 9 steps in 2,176 s here, beside a
+  seven-thread flow run.
+- Two checker mutants survive without a test that catches them (the
+  context port's hold for a waiting CTX_WRITE, one bit of the write-back
+  round robin; specification, Verification).
 
 ## Tools
 
