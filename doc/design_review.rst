@@ -5,7 +5,7 @@ Each row is a fault shown by working a concrete case through the plan, rows 1
 to 21 before design work, rows 22 to 27 in a second pass, and rows 28 on
 from the reports of the first full pass, with the fix now in the
 specification and the run that covers it. A run marked planned has not
-been made yet. Bench runs named here pass on commit ffc3b48; the flow runs are
+been made yet. Bench runs named here pass on commit 1594425; the flow runs are
 recorded in the runs table.
 
 .. list-table::

@@ -499,13 +499,13 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      - 15,270 M3 pads on tracks; 668 port buffers (2 added, 5 put back); place 800 s, tree 899 s, global route 1,354 s
    * - 47 the RTL of 065b10c and b025632 with the flow of 97b26ae (10 ps below the gates again)
      - `make route-checker THREADS=7` on a clone of 97b26ae, clean build folder
-     - still running when recorded (tree stage)
+     - repair stage, still running when recorded
+     - 0 failing after placement, -3.1 after the tree, -63.3 at global route (router's estimate)
+     - -1.19 at global route
      - -
+     - 17 after global route (5 on M2 to M4)
      - -
-     - -
-     - -
-     - -
-     - -
+     - 48,714 cells at synthesis; 15,270 M3 pads on tracks; 668 port buffers (2 added, 8 put back); place 1,137 s, tree 1,674 s, global route 1,862 s, beside CI and bench runs
 
 Run 4's repair_timing table::
 
