@@ -492,9 +492,9 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      - `make route-checker THREADS=7` in a clean build folder
      - repair stage, stopped by RSZ-0060 (max buffer count) after 6,891 hold buffers
      - 0 failing after the tree; -87.5 at global route, -197.4 before the repair stage's setup pass (router's estimate)
-     - 0
+     - -1.01 at global route
      - 8,050 endpoints under the margin, worst -75.1, at the start of the hold repair (6,030 gated clock pins at 20 ps more)
-     - 12 after global route (3 on M2 to M4, 8 on M6)
+     - 12 after global route (8 on M6)
      - -
      - 15,270 M3 pads on tracks; 668 port buffers (2 added, 5 put back); place 800 s, tree 899 s, global route 1,354 s
    * - 47 the RTL of 065b10c and b025632 with the flow of 97b26ae (10 ps below the gates again)
@@ -503,7 +503,7 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      - 0 failing after placement, -3.1 after the tree, -63.3 at global route (router's estimate)
      - -1.19 at global route
      - -
-     - 17 after global route (5 on M2 to M4)
+     - 17 after global route
      - -
      - 48,714 cells at synthesis; 15,270 M3 pads on tracks; 668 port buffers (2 added, 8 put back); place 1,137 s, tree 1,674 s, global route 1,862 s, beside CI and bench runs
 
