@@ -29,15 +29,16 @@ bench tests that fail without them (1594425): a switch that faults
 task_invalid or task_busy now saves the old task (065b10c), context
 commands get a turn at the context store and are answered within 24
 clk_core cycles of their AXI handshake under any trace (b025632), and each
-clamped checker output passes one always-on register before any logic
-uses it, with the crossing entry for pwr_chk_good narrowed to those
-registers (039db78). Both levels' bench runs pass on 1594425 (3,997
-records per 1,000 cycles, fault latency 8 cycles). No layout of this RTL
-has finished: every layout figure below comes from the RTL before these
-commits. Run 47 (`make route-checker` on a clone of 97b26ae) was in the
-checker's tree stage when these lines were written, and run 46, the
-committed flow with 20 ps more hold margin below the clock gates, stopped
-in the repair stage at its buffer limit (runs table).
+clamped checker output passes one always-on register before any logic uses
+it, with the crossing entry for pwr_chk_good narrowed to those registers
+(039db78). Both levels' bench runs pass on 1594425 (3,997 records per
+1,000 cycles, fault latency 8 cycles). No layout of this RTL has finished:
+every layout figure below comes from the RTL before these commits. Run 47
+(`make route-checker` on a clone of 97b26ae) was in the checker's repair
+stage when these lines were written (-63.3 ps setup at global route on the
+router's estimate, overflow 17), and run 46, the committed flow with 20 ps
+more hold margin below the clock gates, stopped in the repair stage at its
+buffer limit (runs table).
 
 The checker routes, and the committed flow converges from a clean
 checkout. Run 37 (`make signoff THREADS=8 RECORD=1` on a fresh clone of
@@ -226,7 +227,7 @@ Closed:
 
 Open (each in signoff/pending or the runs table):
 - The layout of the RTL of 1594425: no level has been laid out with it
-  (run 47 was in the checker's tree stage), so every layout, timing,
+  (run 47 was in the checker's repair stage), so every layout, timing,
   power and sign-off figure here is of the RTL before 065b10c.
 - Gaps left by the repairs (design review row 48): a re-arm during a
   blocked save loses the save, and a re-arm meeting a switch in the same
