@@ -1504,14 +1504,18 @@ has a watchdog, and all twelve runs take under 40 s together on the RTL.
      -
    * - stack
      - overflow, underflow, call chains to depth 8 and returns through all
-       eight entries right after a switch
+       eight entries right after a switch, and the write-backs of cores 1
+       and 2 queued in one cycle right after one of core 1 alone, read back
+       with CTX_READ
      -
    * - axi
      - unmapped and unaligned addresses, program write while enabled,
        CTX_WRITE of a busy task, checker window while off, wstrb on CTRL, AW
        and W in either order, back-to-back transfers, log fill, overflow and
        pop; CTX_READ and CTX_WRITE within the Checker window bound while
-       every core switches task on every record
+       every core switches task on every record, and CTX_WRITE of a task
+       that core 0 switches to 4 to 15 cycles after the write starts, where
+       a refused write must answer at most 8 cycles later than an idle one
      -
    * - credits
      - 64 credits after rst_core_n with the fabric reset with it, CREDIT
@@ -1524,16 +1528,16 @@ has a watchdog, and all twelve runs take under 40 s together on the RTL.
      -
 
 Sign-off's mutation check draws its mutants itself and runs the bench on
-each. On the RTL of the repairs of design review rows 45 to 47, two
-mutants of the checker survive, and neither has a test that catches it
-yet:
-
-* the context port's cfg_hold term for a waiting CTX_WRITE held at 0, which
-  a switch to the written task in flight at the command's turn would show
-  as an answer later than the interface's bound;
-* one bit of the write-back round robin's precedence held at 0, which
-  grants the slots of cores 1 and 2 together when only they wait right
-  after core 1 was served, and so writes a merged task and context.
+each. On the RTL of the repairs of design review rows 45 to 47 it catches
+every checker mutant (30 of 30, control 20 of 20), with two tests added for
+the last two survivors. With the context port's cfg_hold term
+held at 0, a switch to the written task lands ahead of a waiting CTX_WRITE
+at its turn and the write is refused up to 24 cycles after its handshake,
+which the axi run judges against the idle answer plus the 8 cycles of the
+Configuration port bound. With one bit of the write-back round robin's
+precedence held at 0, the slots of cores 1 and 2 are granted together when
+only they wait right after core 1 was served, and the stack run's
+CTX_READ of both tasks shows the merged write.
 
 At the top a park synchronizer's second stage clocked on the falling edge
 survives as well; it moves the request by one edge, within the

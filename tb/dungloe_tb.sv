@@ -2615,6 +2615,44 @@ module dungloe_tb;
       settle_round();
       contended = 0;
     end
+
+    // Write-backs of cores 1 and 2 queued in the same cycle, right after a
+    // write-back of core 1 alone has put core 2 first in the round robin
+    for (int round = 0; round < 2; round++) begin
+      for (int c = 1; c <= 2; c++) begin
+        ctx_load(c + 16, fresh_context(c + 16));
+        push(c, OP_BRANCH, c + 16, 0, 1);
+      end
+      wait_idle(8'h06);
+      for (int c = 1; c <= 2; c++) begin
+        set_depth(c, 0, 3);
+        set_depth(c + 8, 0, 3);
+        ctx_load(c, fresh_context(c));
+        ctx_load(c + 8, fresh_context(c + 8));
+      end
+      for (int c = 2; c >= 1; c--) begin
+        push(c, OP_BRANCH, c, 0, 1);
+        push(c, OP_CALL, c);
+        push(c, OP_BRANCH, c);
+        wait_idle(1 << c);
+      end
+      for (int c = 1; c <= 2; c++) begin
+        push(c, OP_BRANCH, c + 8, 0, 1, 1);
+        push(c, OP_CALL, c + 8);
+      end
+      run_sync();
+      wait_idle(8'h06);
+      for (int c = 1; c <= 2; c++) begin
+        ctx_check(c, ctx);
+      end
+      for (int c = 1; c <= 2; c++) begin
+        push(c, OP_BRANCH, c, 0, 1);
+        push(c, OP_RETURN, c);
+        push(c, OP_BRANCH, c + 8);
+        push(c, OP_RETURN, c + 8);
+      end
+      settle_round();
+    end
   endtask
 
   // MIGRATION
@@ -4374,7 +4412,8 @@ module dungloe_tb;
 
   // Both handshakes are seen at the falling edge before the clk_cfg rise
   // that takes them, which is clk_core edge cycle + 1.
-  task automatic timed_command(bit [15:0] addr, bit [31:0] data, output int latency, output bit [1:0] resp);
+  task automatic timed_command(bit [15:0] addr, bit [31:0] data, output int latency, output bit [1:0] resp,
+                               input bit [1:0] expect_resp = OKAY);
     int taken;
     bit aw_seen;
     bit w_seen;
@@ -4387,7 +4426,7 @@ module dungloe_tb;
     command_starved = 0;
     fork
       begin
-        wr_nl(addr, data, OKAY, resp);
+        wr_nl(addr, data, expect_resp, resp);
         finished = 1;
       end
       while (!finished) begin
@@ -4434,6 +4473,7 @@ module dungloe_tb;
   task automatic test_ctx_starve();
     int spare;
     int latency;
+    int idle_write;
     int base;
     int start;
     bit [1:0] resp;
@@ -4465,11 +4505,14 @@ module dungloe_tb;
     ctx_load(spare, fresh_context(spare));
     set_check(1);
 
-    // Idle reference
+    // Idle references
     axi_lock();
     timed_command(REG_CTX_READ, 32'(spare), latency, resp);
-    axi_unlock();
     $display("CTX_READ with no traffic answered %0d cycles after its handshake", latency);
+    stage_word({162'b0, model.saved[spare]});
+    timed_command(REG_CTX_WRITE, 32'(spare), idle_write, resp);
+    axi_unlock();
+    $display("CTX_WRITE with no traffic answered %0d cycles after its handshake", idle_write);
 
     // Switches on every record at full rate
     gen_all(100, 1000, 0);
@@ -4523,9 +4566,72 @@ module dungloe_tb;
       report_switch_rate("during the CTX_WRITE", credit_total() - base, cycle - start);
     end
     judge_command($sformatf("CTX_WRITE of task %0d", spare), latency);
+    ctx_write_switched(8, 24, idle_write);
     wait_cycles(300);
     stop_traffic();
     ctx_check(spare, ctx);
+    ctx_check(8, ctx);
+  endtask
+
+  // The other cores switch on every record while core 0 switches to task_id
+  // once per command, 4 to 15 cycles after the write starts and twice over,
+  // so that the switch comes around the command's turn. A switch that comes
+  // from the command's cycle 6 on waits for the write, so a write refused
+  // because the switch landed first goes by cycle 8, and its answer is at
+  // most 8 cycles later than with no traffic. The model decides a switch
+  // when its record is sent and cannot tell whether the block held it behind
+  // the write, so the written context is the model's saved one and core 0
+  // does nothing else with the task until the answer. A held switch then
+  // finds the same context either way.
+  task automatic ctx_write_switched(int task_id, int count, int idle_latency);
+    int latency;
+    int accepted;
+    int refused;
+    bit [1:0] resp;
+    context_t written;
+    accepted = 0;
+    refused = 0;
+    for (int k = 0; k < count; k++) begin
+      gen_on[0] = 0;
+      wait_idle(8'h01);
+      if (model.has_task[0] && model.current[0] == task_id) begin
+        push(0, OP_BRANCH, 0, 0, 1);
+        wait_idle(8'h01);
+      end
+      written = model.saved[task_id];
+      axi_lock();
+      stage_word({162'b0, written});
+      fork
+        timed_command(REG_CTX_WRITE, 32'(task_id), latency, resp, ANY_RESP);
+        begin
+          wait_cycles(4 + k % 12);
+          push(0, OP_BRANCH, task_id);
+        end
+      join
+      if (resp == OKAY) begin
+        accepted++;
+        if (!model.ctx_write(6'(task_id), written) && !same_context(model.saved[task_id], written)) begin
+          bench_error($sformatf("CTX_WRITE of task %0d accepted while the model runs it from %s, written %s",
+                                task_id, context_text(model.saved[task_id]), context_text(written)));
+        end
+      end else begin
+        refused++;
+        if (latency > idle_latency + 8) begin
+          bench_error($sformatf("CTX_WRITE of task %0d refused %0d cycles after its handshake, more than 8 cycles later than with no traffic, so a switch to the task came past the command's hold",
+                                task_id, latency));
+        end
+      end
+      axi_unlock();
+      judge_command($sformatf("CTX_WRITE of task %0d with a switch to it %0d cycles after the write starts", task_id,
+                              4 + k % 12), latency);
+      if (command_starved) begin
+        wait_idle(8'hFF);
+        gen_all(100, 1000, 0);
+      end
+      gen_on[0] = 1;
+      wait_cycles(20);
+    end
+    $display("CTX_WRITE of task %0d under switches to it: %0d accepted, %0d refused", task_id, accepted, refused);
   endtask
 
   // LOSS AT CHECKER EVENTS
