@@ -120,7 +120,7 @@ after another).
 | scan shift | every chain shifts | partition: 6 chains of 1,889 to 1,890 flops (11,337); top: those six and chains 6 of 930 and 7 of 156 (12,423 scan flops), all pass on the final netlists (`make check-scan`) | runs 32, 35 |
 | four-state power cycle | clean on the final netlist | passes on the final netlists (11,177 cycles, 200 with VDD_CHK off, 15 faults matched, no unknown at any top output or always-on state element) | runs 32, 35 |
 | coverage | 90% lines and branches | checker 99.7% / 99.1%, top 97.3% / 96.5% (signoff's coverage check) | `.ci/run` at 1594425 (empty HOME, clean clone) |
-| mutants | 85% of 30, 70% of 20 control | checker 28 of 30, control 20 of 20; top 27 of 30, control 19 of 20; two checker survivors still want tests (specification, Verification) | `.ci/run` at 1594425 |
+| mutants | 85% of 30, 70% of 20 control | checker 30 of 30, control 20 of 20; top 27 of 30, control 19 of 20, the top's survivors without a port-visible difference (specification, Verification) | `signoff run --only lock,design,bench,mutants` at both levels on f53abb9 |
 
 ### Static IR drop by rail
 
