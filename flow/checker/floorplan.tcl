@@ -120,13 +120,6 @@ create_blockage -region [list 60.0 $core_bottom 205.0 [expr {$queue_top + 1.4}]]
 # overflow also lies. The rows there are held to 70%.
 create_blockage -region [list 145.0 [expr {$queue_top + 1.4}] 175.0 65.0] -max_density 70
 
-# The same crowding comes back above the fourth pair: after pass 10 of run
-# 48, 365 of the route's 406 violations lay in x 190-220, y 40-60 um
-# (mostly M2 end-of-line keep-outs and shorts), and the later passes there
-# ran on one thread for 12 to 20 minutes each. Those rows are held to 70%
-# as well.
-create_blockage -region [list 190.0 [expr {$queue_top + 1.4}] 220.0 65.0] -max_density 70
-
 # KEEP-OUTS
 # A hard blockage round each macro leaves room for pin access and taps.
 set chip [ord::get_db_block]
