@@ -506,6 +506,33 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      - 17 after global route
      - -
      - 48,714 cells at synthesis; 15,270 M3 pads on tracks; 668 port buffers (2 added, 8 put back); place 1,137 s, tree 1,674 s, global route 1,862 s, beside CI and bench runs
+   * - 48 run 47's repair database, routed, with the flow of cfa3b6d (`checker-run-48.rst`)
+     - `make signoff THREADS=14 RECORD=1` on a copy of run 47's build folder (synthesis again gave the same netlist)
+     - both levels to GDS; sign-off at both levels; the project's scripts not run
+     - checker +20.6 in signoff's slack after 10 swaps; top +33.4
+     - -
+     - checker -3.8 ps at FF on 10 endpoints; top +7.1
+     - 17 after global route
+     - checker 0 after pass 27 (16,038 s at fourteen threads; 365 of 406 after pass 10 above the fourth queue pair); drc and routing pass at both levels
+     - checker SIGNOFF OPEN (ir, slack, clocks, electrical), top SIGNOFF OPEN (levels)
+   * - 49 the top on run 48's repair-stage views (`checker-run-48.rst`)
+     - `make final-dungloe VIEW_SOURCE=5_grt THREADS=12` in a scratch build folder
+     - top final database
+     - +35.2 in signoff's slack
+     - -
+     - +10.8
+     - -
+     - 0
+     - ten sign-off checks pass, crossings among them
+   * - 50 rows above the fourth queue pair held to 70% (d9ea705, reverted in 004f643)
+     - `make repair-checker THREADS=12` on a clone of d9ea705, clean build folder
+     - repair stage
+     - -212.1 at global route, 0 failing after repair (router's estimate)
+     - -9.38 at global route
+     - -1.4 after repair (estimate)
+     - 53 after global route
+     - -
+     - route not run
 
 Run 4's repair_timing table::
 

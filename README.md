@@ -11,7 +11,7 @@ VDD. It is built in ASAP7 for 900 MHz with 13 SRAM macros.
 
 ![Routed top with the partition](runs/dungloe_final.png)
 
-The routed top of run 32 around run 29's routed checker partition (cell
+The routed top of run 48 around its routed checker partition (cell
 outlines in blue, M7 in red): the always-on L on the west and south
 edges, the banks along the partition's north edge, the context store on
 its west, the eight queues in pairs along its south edge and the engine
@@ -24,21 +24,37 @@ The RTL, the testbench, the flow from synthesis to GDS, the hand-off views
 and the project's own checks are in place at full size. The design is
 **not signed off**.
 
-The RTL has changed since the last layout. Three repairs went in with
-bench tests that fail without them (1594425): a switch that faults
-task_invalid or task_busy now saves the old task (065b10c), context
-commands get a turn at the context store and are answered within 24
-clk_core cycles of their AXI handshake under any trace (b025632), and each
-clamped checker output passes one always-on register before any logic uses
-it, with the crossing entry for pwr_chk_good narrowed to those registers
-(039db78). Both levels' bench runs pass on 1594425 (3,997 records per
-1,000 cycles, fault latency 8 cycles). No layout of this RTL has finished:
-every layout figure below comes from the RTL before these commits. Run 47
-(`make route-checker` on a clone of 97b26ae) was in the checker's repair
-stage when these lines were written (-63.3 ps setup at global route on the
-router's estimate, overflow 17), and run 46, the committed flow with 20 ps
-more hold margin below the clock gates, stopped in the repair stage at its
-buffer limit (runs table).
+Run 48 laid out the RTL of 1594425, which carries three repairs with
+bench tests that fail without them: a switch that faults task_invalid or
+task_busy now saves the old task (065b10c), context commands get a turn
+at the context store and are answered within 24 clk_core cycles of their
+AXI handshake under any trace (b025632), and each clamped checker output
+passes one always-on register before any logic uses it, with the crossing
+entry for pwr_chk_good narrowed to those registers (039db78). The bench
+has since gained the tests that catch the last two checker mutants
+(f53abb9). Run 48 is `make signoff THREADS=14 RECORD=1` with the flow of
+cfa3b6d (the same as now, 004f643), on a copy of run 47's build folder
+through the checker's repair stage, whose inputs are the same in content
+(synthesis again gave the same netlist). The checker routed to zero
+violations after pass 27 (16,038 s at fourteen threads) and both levels
+reached GDS. The sign-off command gives:
+
+* checker SIGNOFF OPEN, 23 checks passing (drc, lvs, routing, crossings,
+  gatesim, equiv, bench, coverage, mutants among them), open ir (0.89% /
+  0.75%), slack (setup +20.6 ps at SS, hold -3.8 ps at FF on 10
+  endpoints), clocks (port skew 88.6 ps at SS) and electrical (12 slew
+  pins at SS), each in signoff/pending;
+* top SIGNOFF OPEN, 28 checks passing (setup +33.4 ps, hold +7.1 ps,
+  crossings with the narrowed entry, drc, lvs), open only levels, which
+  waits on the checker's PASS.
+
+The project's own scripts (scan shift, clamps, SLVT share, utilization,
+reset, power cycle, flat timing, clock slew, hand-off views) did not run
+on run 48, so their figures below are of earlier RTL (runs/checker-run-48.rst).
+The run 48 figures in this file come from the RTL of 1594425 and the flow
+of cfa3b6d, which equals the flow at 004f643.
+
+Earlier layouts, of the RTL before 065b10c:
 
 The checker routes, and the committed flow converges from a clean
 checkout. Run 37 (`make signoff THREADS=8 RECORD=1` on a fresh clone of
@@ -102,9 +118,9 @@ after another).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 900 MHz at SS, 5% OCV, 3% setup uncertainty | checker -9.9 ps in signoff's slack (7 endpoints, run 35); -16.4 ps in signoff's slack (5 endpoints, run 37); +20.3 ps in signoff's slack after the ECO round's swaps (run 43, -8.3 ps before); top +24.9 ps (run 35), +34.7 ps (run 37); flat -9.9 ps inside the checker (run 35) | runs 35, 37, 43 |
-| hold | 8 ps at FF (14 ps inside the checker) | checker -10.4 ps at FF in signoff's slack (39 endpoints, run 35), -14.7 ps at FF in signoff's slack (264 endpoints, run 37), -9.6 ps (27 endpoints, run 43); top +8.4 ps (run 35), +8.1 ps (run 37); flat -4.4 ps at FF inside the checker (run 35) | runs 35, 37, 43 |
-| clock tree | signoff's clocks check, clock-pin slew at most 60 ps at TT | checker in signoff's clocks check: run 43 clock-pin slew 62.6 ps at TT on 17 of 11,337 pins, port skew 82.9 ps at SS (212 of 1,028 port registers over); run 37 75.7 ps on 19 pins and 73.9 ps (12 over); run 35: clock-pin slew passes, port skew 56.7 ps at SS against 55.6 ps (1 of 1,029 port registers); run 32 read 130.6 ps slew and 83.0 ps skew; the project's clock-slew script on run 35's final netlists and SPEF: 15 of 18,436 tree pins over 65 ps at SS (worst 103.4 ps at a clock gate), 4 at FF (run 32: 246 and 12) | runs 35, 37, 43 |
+| clock | 900 MHz at SS, 5% OCV, 3% setup uncertainty | checker +20.6 ps in signoff's slack (run 48); top +33.4 ps (run 48); earlier RTL: checker -16.4 ps (run 37), +20.3 ps (run 43); flat -9.9 ps inside the checker (run 35) | runs 48, 35, 37, 43 |
+| hold | 8 ps at FF (14 ps inside the checker) | checker -3.8 ps at FF in signoff's slack on 10 of 24,765 endpoints (run 48); top +7.1 ps, signoff's slack passing (run 48); earlier RTL: checker -14.7 ps on 264 (run 37), -9.6 ps on 27 (run 43); flat -4.4 ps at FF inside the checker (run 35) | runs 48, 35, 37, 43 |
+| clock tree | signoff's clocks check, clock-pin slew at most 60 ps at TT | checker in signoff's clocks check: run 48 clock-pin slew passes, port skew 88.6 ps at SS (67 of 1,036 port registers over 55.6 ps) and 65.5 ps at TT (4 over); earlier RTL: run 43 62.6 ps slew on 17 pins and 82.9 ps skew, run 37 75.7 ps and 73.9 ps; the project's clock-slew script last ran on run 35 (15 of 18,436 tree pins over 65 ps at SS) | runs 48, 35, 37, 43 |
 | fault latency | at most 9 cycles | 8 (bench_fault_latency_cycles) | bench, RTL of 81062a1 and of 1594425 |
 | throughput | at least 995 records per 1,000 cycles per engine | 999 (3,996 for 4 engines; 3,997 on 1594425), 996 with shared code | bench run workload, RTL of 81062a1 and of 1594425 |
 | context commands | answered under any trace (interface, Checker window: 24 cycles) | 22 cycles from the handshake with every core switching on every record (0.88 switches per cycle), 14 idle | bench run axi, RTL of 1594425 |
@@ -114,7 +130,7 @@ after another).
 | die | 1.6:1, at most 43,687 um2 | 264.384 x 165.24 um | run 2 |
 | routing layers | signals on M1 to M7 | M2 to M7, checked by the floorplan script | run 2 |
 | global route overflow | none | checker 36 after the first route of run 29 (49 in runs 27 and 28, 1,933 in run 16), 6 of them above the third pair; the incremental routes after repair print no figure; top 0 | runs 16, 27 to 29, 32 |
-| detailed route | no violation | checker 0 after pass 27 (run 35, 17,109 s at six threads) and after pass 32 (run 37, 10,387 s at eight threads); signoff's routing and drc checks pass at the checker (runs 35 and 37); top 0, its routing and drc checks pass with the two-cut queue vias (run 37; run 35's five-cut vias gave 459 M4.W.3 markers) | runs 35, 37 |
+| detailed route | no violation | checker 0 after pass 27 (run 48, 16,038 s at fourteen threads), after pass 32 (run 37) and after pass 27 (run 35); signoff's routing and drc checks pass at both levels (run 48) | runs 35, 37, 48 |
 | static IR drop | 3% at 1.25x workload power (0.6% checker, 1.8% top in the limits) | signoff's ir at the workload's power: checker 0.76% VDD_CHK and 0.81% VSS (run 35; 1.87% and 1.72% in run 16), top 0.24% (run 32); the per-rail sums at 1.25x below are still run 16's | runs 16, 32, 35 |
 | unclamped checker outputs | none | 100 outputs, 100 clamps, on the final top (`make check-clamps`) | runs 32, 35 |
 | scan shift | every chain shifts | partition: 6 chains of 1,889 to 1,890 flops (11,337); top: those six and chains 6 of 930 and 7 of 156 (12,423 scan flops), all pass on the final netlists (`make check-scan`) | runs 32, 35 |
@@ -208,7 +224,7 @@ Closed:
   and 37.
 - A whole `signoff run` at both levels on run 35's databases (without
   `--record`), and on run 37's inside `make signoff` with `--record`
-  (runs/signoff.csv holds run 37's checker figures). The checker's drc,
+  (runs/signoff.csv now holds run 48's figures of both levels). The checker's drc,
   lvs and routing checks pass in both, and the top's routing check in run
   35, and the top's drc in run 37. Passing at both levels in run 32:
   lock, design, bench, coverage, mutants, gatesim, equiv, rtl, size,
@@ -226,55 +242,50 @@ Closed:
   both levels and these checks.
 
 Open (each in signoff/pending or the runs table):
-- The layout of the RTL of 1594425: no level has been laid out with it
-  (run 47 was in the checker's repair stage), so every layout, timing,
-  power and sign-off figure here is of the RTL before 065b10c.
+- Neither level is signed off: run 48 gives SIGNOFF OPEN at both (checker
+  ir, slack, clocks, electrical; top levels). The checker's hold misses by
+  3.8 ps on 10 endpoints, and the ECO round, which keeps every wire, adds
+  no hold buffer.
+- The project's scripts have not run on run 48's databases (scan shift,
+  clamps, SLVT share, utilization, reset, power cycle, flat timing, clock
+  slew, hand-off views, the GDS stream case).
 - Gaps left by the repairs (design review row 48): a re-arm during a
   blocked save loses the save, and a re-arm meeting a switch in the same
   compare cycle leaves one cycle in which another core could take the
   task up stale; no bench run reaches either.
-- The crossings check on the synthesized top (the only top netlist of the
-  new RTL) fails on clock-mux and reset items unrelated to the repairs,
-  as it does on the synthesized netlist before them; it passed on run
-  32's final netlists.
-- The checker's slack on its route: run 43 meets setup after the ECO
-  round's threshold-voltage swaps (+20.3 ps at SS in signoff's slack) and
-  misses hold by 9.6 ps at FF on 27 endpoints (run 37: -16.4 ps setup and
-  -14.7 ps hold on 264). The ECO round keeps every wire, so it repairs no
-  hold; a round that routed its changes stopped on DRT-1231 (run 39).
-- The checker's port skew: 72.7 ps at SS against 55.6 ps on 32 of 1,028
-  port registers (run 42; run 37: 73.9 ps on 12); the tree stage's
-  port-register step made it worse (run 43: 82.9 ps on 212) and is
-  reverted.
-- The checker's detailed route ends with violations its passes do not
-  clear (run 42: 2 from pass 27 to pass 34; runs 41 and 43: 1). The route
-  stage now stops at pass 40 and routes the nets of the violations left
-  again in up to three clean-up rounds (91485cb); no route has run with
-  them yet.
-- Clock-pin slew: 17 clock pins over 60 ps at TT in signoff's clocks check
-  (run 43, worst 62.6 ps; run 37: 19, 75.7 ps); the project's script last
-  ran on run 37 (38 tree pins over 65 ps at SS, worst 96.1 ps).
-- The checker's electrical check: rpt_ready and its load over 320 ps (run
-  43); the port buffer that 86e1b15 gives it has not been routed yet.
-- The grid of 39e788f and the placement of 86e1b15 have not been through
-  a whole flow; run 42 (the grid alone) was still routing.
+- The crossings check on the synthesized top fails on clock-mux and reset
+  items that the routed netlist does not have; it passes on run 48's
+  routed top (11 of 11 items).
+- The checker's slack on its route: run 48 meets setup (+20.6 ps at SS)
+  and misses hold by 3.8 ps at FF on 10 endpoints (run 43: 9.6 ps on 27,
+  run 37: 14.7 ps on 264). The ECO round keeps every wire, so it repairs
+  no hold; a round that routed its changes stopped on DRT-1231 (run 39).
+- The checker's port skew: 88.6 ps at SS against 55.6 ps on 67 of 1,036
+  port registers and 65.5 ps at TT on 4 (run 48; run 42: 72.7 ps on 32).
+- The checker's detailed route is slow above the fourth queue pair: in
+  run 48, 365 of 406 violations after pass 10 lay there and single
+  passes took up to 25 minutes, although it reached zero after pass 27.
+  The route stage's clean-up rounds (91485cb) had nothing left to take,
+  so they have not yet routed anything.
+- Clock-pin slew passes signoff's clocks check on run 48; the project's
+  clock-slew script last ran on run 37 (38 tree pins over 65 ps at SS).
+- The checker's electrical check: 12 pins over 320 ps at SS in run 48
+  (worst _42858_/B 485.6 ps).
+- The grid of 39e788f and the placement of 86e1b15 went through the
+  whole flow in run 48 (from run 47's synthesis).
 - Flat timing over both levels fails inside the checker only (run 35:
   func -9.9 ps setup at SS and -4.4 ps hold at FF); func_chk_off passes.
-- The checker's static IR drop: 0.76% on VDD_CHK and 0.81% on VSS in
-  signoff's ir on run 35 (at most 0.6%; 1.87% and 1.72% in run 16), worst
-  at a register-tree buffer and a macro clock buffer; the per-rail sums at
-  1.25x are not yet redone on it.
+- The checker's static IR drop: 0.89% on VDD_CHK and 0.75% on VSS in
+  signoff's ir on run 48 (at most 0.6%), worst at a macro clock buffer by
+  the fourth queue pair; the per-rail sums at 1.25x are not yet redone.
 - The top's levels check waits on a passing run of the checker.
 - Records of a task still queued on its old core after a migration are not
   ordered (specification, section Open limitations).
-- CI: the check on main at bba171d passed in 1,320 s
-  (bc92a28: 1,426 s), still above its 20-minute aim, with the partition's
-  placement and the early check on it as the critical path. `.ci/run` on
-  a clean clone of 1594425 passed all 9 steps in 2,176 s here, beside a
-  seven-thread flow run.
-- Two checker mutants survive without a test that catches them (the
-  context port's hold for a waiting CTX_WRITE, one bit of the write-back
-  round robin; specification, Verification).
+- CI: the check on main at cfa3b6d passed in 1,793 s, above its 20-minute
+  aim, with the partition's placement and the early check on it as the
+  critical path.
+- Three top mutants and one control mutant survive, each without a
+  difference at the ports (specification, Verification).
 
 ## Tools
 
