@@ -96,8 +96,10 @@ task's context before the task runs again.
 A switch that faults with cause 1 or 8 saves the old task as any switch does
 and leaves the core with no current task. The save is made at the fault (for
 cause 8, when the wait reaches its limit), or later if the old task's
-switch-in read or the core's previous save is still pending, and until it is
-made the old task counts as current on an armed core.
+switch-in read or the core's previous save is still pending. A re-arm of the
+core or a disable of checking in the meantime does not cancel it. Until the
+save is made the old task counts as current on an armed core, also while
+checking is disabled.
 
 A switch to task T on core B waits while T is current on another armed core A.
 It goes ahead as soon as A switches away (A has then saved T's state), and

@@ -265,9 +265,13 @@ module chk_engine #(
   // A switch that faults still writes the old task back. The fault is not held
   // for a blocked leave, so the core then keeps the task and leaves it in the
   // first compare cycle in which its read has answered and its write slot is free.
+  // A re-arm or a disable does not cancel that save, and does not drop the task
+  // in the cycle in which its leave is queued, so the task stays owned until the
+  // context port shows its write-back.
   wire switch_fault = switch_timeout | switch_invalid;
   wire fault_leave  = switch_fault & live_cmp & leave_free;
-  wire save_leave   = save_cmp & enable & leave_free;
+  wire save_owed    = (switch_fault & live_cmp) | save_cmp;
+  wire save_leave   = save_cmp & leave_free;
 
   wire check_fault = checking & (kind_reserved | out_of_range | (~rec_kind[1] & ~any_match) | overflow | underflow);
   wire check_go    = checking & ~check_fault & ~pop_wait;
@@ -300,6 +304,9 @@ module chk_engine #(
   wire park_idle  = park_drain & ~record_valid & live_cmp;
   wire park_leave = park_idle & enable & ~faulted_cmp & leave_free;
   wire park_drop  = park_idle & faulted_cmp & ~save_cmp;
+
+  wire leave    = (switch_go & bank_grant & live_cmp) | fault_leave | save_leave | park_leave;
+  wire hold_cmp = save_owed | leave;
 
   wire slot_fault = switch_fault | check_fault;
   wire drop       = record_valid & (~enable | faulted_cmp);
@@ -340,7 +347,7 @@ module chk_engine #(
     end else begin
       pending_switch <= switch_go & bank_grant & ~clear_cmp;
       pending_check <= check_go & bank_grant;
-      pending_leave <= (switch_go & bank_grant & live_cmp) | fault_leave | save_leave | park_leave;
+      pending_leave <= leave;
       pending_drop <= park_drop;
       read_valid <= request & bank_grant;
       claim_last <= claim;
@@ -388,6 +395,7 @@ module chk_engine #(
   wire       pending_deep = (pending_depth > 4'd3);
   wire [3:0] pending_floor = pending_deep ? pending_depth - 4'd3 : 4'd0;
   wire [9:0] node_return = node_bank[229:220];
+  wire       save_kept   = save_bank & ~pending_leave;
 
   reg        live_next;
   reg        faulted_next;
@@ -400,7 +408,7 @@ module chk_engine #(
 
   always @(*) begin
     if (clear_bank) begin
-      live_next = 1'b0;
+      live_next = save_kept;
     end else if (pending_switch) begin
       live_next = 1'b1;
     end else if (pending_leave | pending_drop) begin
@@ -421,7 +429,7 @@ module chk_engine #(
   end
 
   always @(*) begin
-    if (clear_bank | pending_drop) begin
+    if ((clear_bank & ~save_kept) | pending_drop) begin
       deep_next = 1'b0;
     end else if (pending_switch) begin
       deep_next = pending_read;
@@ -489,7 +497,7 @@ module chk_engine #(
     end else begin
       live_cmp <= live_next;
       faulted_cmp <= faulted_next;
-      save_cmp <= save_bank & live_next;
+      save_cmp <= save_kept & live_next;
       deep_cmp <= deep_next;
       if (clear_bank) begin
         wait_cmp <= 11'd0;
@@ -517,7 +525,7 @@ module chk_engine #(
       deep_bank <= 1'b0;
       wait_bank <= 11'd0;
     end else begin
-      live_bank <= live_cmp & ~clear_cmp;
+      live_bank <= live_cmp & (~clear_cmp | hold_cmp);
       if (slot_fault) begin
         faulted_bank <= 1'b1;
       end else if (clear_cmp) begin
@@ -525,8 +533,8 @@ module chk_engine #(
       end else begin
         faulted_bank <= faulted_cmp;
       end
-      save_bank <= ((switch_fault & live_cmp) | save_cmp) & ~clear_cmp;
-      deep_bank <= deep_cmp & ~clear_cmp & ~resp_cmp;
+      save_bank <= save_owed;
+      deep_bank <= deep_cmp & (~clear_cmp | hold_cmp) & ~resp_cmp;
       if (clear_cmp) begin
         wait_bank <= 11'd0;
       end else if (switch_wait & ~switch_timeout) begin
@@ -592,7 +600,7 @@ module chk_engine #(
   wire        next_full   = |(ctx_write_full_next & bank_core);
 
   assign next_task  = next_record[63:58];
-  assign next_claim = next_valid & (~live_next | (task_next != next_task));
+  assign next_claim = next_valid & (~live_next | save_kept | (task_next != next_task));
 
   always @(posedge clk) begin
     if (rst) begin
@@ -637,6 +645,7 @@ module chk_engine #(
   generate
     for (k = 0; k < 2; k = k + 1) begin : g_core
       wire core_fault = (compare_core[k] & slot_fault) | (bank_core[k] & ret_fault);
+      wire core_save  = (compare_core[k] & save_owed) | (bank_core[k] & save_kept);
 
       // FAULT REGISTER
       always @(posedge clk) begin
@@ -663,15 +672,17 @@ module chk_engine #(
 
       assign fault_next[k] = core_fault;
       assign ctx_read[k]   = bank_core[k] & pending_switch & pending_read;
-      assign ctx_cancel[k] = ~enable | rearm[k] | (bank_core[k] & pending_drop);
+      assign ctx_cancel[k] = ((~enable | rearm[k]) & ~core_save) | (bank_core[k] & pending_drop);
       assign ctx_write[k]  = bank_core[k] & pending_leave;
     end
   endgenerate
 
   // OUTPUTS
   // A faulted core holds its old task until the write-back is queued, so that
-  // no other core takes the task up from its stale hot state.
-  assign owner          = {live_bank & (~faulted_bank | save_bank) & enable, live_cmp & (~faulted_cmp | save_cmp) & enable};
+  // no other core takes the task up from its stale hot state. An owed save
+  // also holds it while checking is disabled, which keeps a CTX_WRITE of the
+  // task behind the save.
+  assign owner          = {live_bank & ((~faulted_bank & enable) | save_bank), live_cmp & ((~faulted_cmp & enable) | save_cmp)};
   assign owner_task     = {task_bank, task_cmp};
   assign live_out       = {live_bank, live_cmp};
   // A switch that waits claims nothing, or two cores of opposite phases that
