@@ -362,7 +362,9 @@ synchronizer on clk_core. The checker's reset is asserted and its clock
 stopped within 4 cycles, CTRL.CHECK_EN is cleared, and the wake sequence
 follows when pwr_chk_good is high again and pwr_park_req is low.
 chk_ready can stay or go high for up to 4 cycles after pwr_chk_good falls.
-Verdicts of records that were in the checker at the loss are lost.
+Verdicts of records that were in the checker at the loss are lost. A fault
+reported in the two cycles before a loss reaches the synchronizer sets its
+FAULT bit and may be missing from the log.
 
 Clocks, resets and test
 -----------------------

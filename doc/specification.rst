@@ -300,7 +300,8 @@ drives flt_core[c]. The report (core, task, cause, source) waits in the core's
 hold register and is moved round-robin onto the rpt channel through a
 four-entry FIFO, which never delays rpt_flag. A faulted core drops its records
 until it is re-armed, so at most one report per core is outstanding. The top
-always takes a report, and logs it or sets LOG_STATUS.OVERFLOW.
+always takes a report. It logs the report, sets LOG_STATUS.OVERFLOW when the
+log is full, or drops it after a loss (section Credits across isolation).
 
 Intake and credits
 ~~~~~~~~~~~~~~~~~~
@@ -930,23 +931,34 @@ logic uses it:
 * cfg_busy, cfg_ack, cfg_err and cfg_rdata, which the checker window's bridge
   reads, and the sequencer through port_idle.
 
-This adds a cycle to a report's way into the log, to the end of the drain
-and to each wait for the port's answer. Each rpt_flag bit sets only its own
-FAULT bit, so it is sampled directly and the fault latency is unchanged. The
-checker's scan_out reaches only its port.
+This adds a cycle to the end of the drain and to each wait for the port's
+answer. Each rpt_flag bit sets only its own FAULT bit, so it is sampled
+directly and the fault latency is unchanged. The checker's scan_out reaches
+only its port.
 
 A bus captured at the edge at which its clamp falls can still keep part of
-its value, so after a loss of VDD_CHK the last log entry can have some bits
-cleared. The window bridge therefore holds the port's answer for two cycles
-after its capture and turns it into SLVERR with data 0 if the synchronized
-loss is high in either. A clamp can cut a captured bit only if the loss latch
-set before the capture edge's hold time ended, so the synchronizer's first
-flop takes the set latch at the next edge at the latest and the synchronized
-loss is high in the second cycle after the capture. An access that completes
-with OKAY was therefore captured before any clamp fell and carries the
-checker's full data. The capture and the hold add three cycles to a
-checker-window access that reaches the port (four to a STAGE write with byte
-lanes off).
+its value. A clamp can cut a bit captured at edge k only if the loss latch
+set before the hold time of edge k ended. The synchronizer's first flop then
+takes the set latch at edge k+1 at the latest, so the synchronized loss is
+high after edge k+2. The fault log and the window bridge therefore hold what
+they capture at edge k and read the synchronized loss after edges k+1 and
+k+2:
+
+* the log pushes the report at edge k+3 if the loss is low after both edges,
+  and drops it otherwise;
+* the bridge turns the port's answer into SLVERR with data 0 if the loss is
+  high after either edge.
+
+Every log entry, and every access that completes with OKAY, was therefore
+captured before any clamp fell and carries the checker's full data. A dropped
+report has already set its core's FAULT bit through rpt_flag, so its fault is
+seen on flt_core but is missing from the log. The capture and the hold add
+three cycles to a report's way into the log and to a checker-window access
+that reaches the port (four to a STAGE write with byte lanes off). A park
+isolates the checker at least three cycles after its last report is
+captured, because the drain waits for the captured chk_idle. A fall of
+pwr_chk_good that is not a loss therefore never drops a report, and a
+park's last report reaches the log before pwr_park_ack rises.
 
 Park and wake
 ~~~~~~~~~~~~~

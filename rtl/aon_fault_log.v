@@ -11,6 +11,7 @@ module aon_fault_log (
   input  wire [7:0]  rearm,          // ARM bits 7:0, one cycle, also rpt_rearm
   input  wire        clear_lost,     // ARM bit 8
   input  wire        lost,           // STATUS.LOST
+  input  wire        power_lost,     // synchronized lost latch
   input  wire        pop,            // LOG_POP write
   output reg  [7:0]  fault,
   output reg         fault_lost,
@@ -28,7 +29,12 @@ module aon_fault_log (
   reg [3:0]  tail;
   reg        report_captured;
   reg [40:0] entry_captured;
+  reg        report_held;
+  reg [40:0] entry_held;
+  reg        report_checked;
+  reg [40:0] entry_checked;
 
+  wire        report_kept;
   wire        log_full;
   wire        pop_entry;
   wire        push_entry;
@@ -69,10 +75,32 @@ module aon_fault_log (
     entry_captured <= {report_source, report_cause, report_task, report_core} & {41{report_valid}};
   end
 
+  // REPORT HOLD
+  // A loss that cut part of a report at its capture edge has reached
+  // power_lost two edges later at the latest, so the report is held over
+  // those two edges and dropped if power_lost is high after either. Its
+  // FAULT bit comes through fault_flag and is not delayed.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      report_held <= 1'b0;
+      report_checked <= 1'b0;
+    end else begin
+      report_held <= report_captured;
+      report_checked <= report_held & ~power_lost;
+    end
+  end
+
+  always @(posedge clk) begin
+    entry_held <= entry_captured;
+    entry_checked <= entry_held;
+  end
+
+  assign report_kept = report_checked & ~power_lost;
+
   // LOG POINTERS
   assign log_full = log_count[4];
   assign pop_entry = pop & (log_count != 5'd0);
-  assign push_entry = report_captured & (~log_full | pop_entry);
+  assign push_entry = report_kept & (~log_full | pop_entry);
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -89,7 +117,7 @@ module aon_fault_log (
   always @(posedge clk) begin
     if (!rst_n)
       log_overflow <= 1'b0;
-    else if (report_captured && !push_entry)
+    else if (report_kept && !push_entry)
       log_overflow <= 1'b1;
     else if (pop)
       log_overflow <= 1'b0;
@@ -98,7 +126,7 @@ module aon_fault_log (
   // LOG STORAGE
   always @(posedge clk) begin
     if (push_entry)
-      entry[tail] <= entry_captured;
+      entry[tail] <= entry_checked;
   end
 
   // The storage has no reset, so the head is read as zero when the log is

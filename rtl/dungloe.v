@@ -390,6 +390,7 @@ module dungloe (
     .rearm(checker_rearm),
     .clear_lost(clear_lost),
     .lost(lost_status),
+    .power_lost(power_lost),
     .pop(log_pop),
     .fault(fault),
     .fault_lost(fault_lost),
