@@ -572,14 +572,40 @@ recorded in the runs table.
    * - 48
      - Known gaps left by rows 45 and 47. A re-arm that reaches a core
        while the save of row 45 is still blocked (a few cycles after the
-       fault) writes nothing back, so that save is lost. When a re-arm
-       meets a switch that goes ahead in the same compare cycle, the
-       engine's ownership drops one cycle before the write-back shows at
-       the context port, so another core could take the task up from its
+       fault) writes nothing back, so that save is lost, and clearing
+       CTRL.CHECK_EN in that window loses it too. When a re-arm meets a
+       switch that goes ahead in the same compare cycle, the engine's
+       ownership drops one cycle before the write-back shows at the
+       context port, so another core could take the task up from its
        stale hot state in that cycle. The owed-credit count still reads
        the credit clamp directly and can end one low, which the wake's
        resync rewrites. After a loss the last log entry can have bits
        cleared.
      - moderate
-     - None yet; the last two are stated in the specification.
-     - found by reading the RTL; no bench run reaches the first two
+     - A re-arm or a disable no longer clears an owed save: the core
+       keeps the old task, its switch-in read and its ownership until the
+       write-back is queued, and a record that it takes meanwhile is a
+       switch that waits for that write-back (interface, Verdict rules).
+       A clear also leaves the core's live bit set in the bank cycle in
+       which a leave is queued, so the owner view holds the task in the
+       cycle that issues the write. The fault log holds each captured
+       report two cycles and drops it if the synchronized loss rises, as
+       the window bridge does with its answer (specification, Credits
+       across isolation). The owed-credit count is stated in the
+       specification.
+     - bench run rearm (clear_during_save: ARM and CTRL.CHECK_EN cleared
+       2 to 6 edges after a faulting switch whose save waits, 30 and 15
+       cases, then CTX_READ of the old task against the model), which
+       lost 8 and 11 saves before the fix; bench run power_loss
+       (loss_at_reports: entries due by the edge of the fall), with 4
+       errors before the fix. The ownership cycle is reached by no bench
+       run
+   * - 49
+     - An ARM that takes effect in the cycle in which the core's fault is
+       decided. The fault is still flagged, but flt_core rises one edge
+       later than the core's compare slots give.
+     - moderate
+     - None yet. Whether the late edge can take a fault past the 9-cycle
+       bound has not been checked.
+     - seen in a probe run outside the bench, on the RTL before and after
+       the fix of row 48; no bench run reaches that cycle

@@ -1499,14 +1499,18 @@ has a watchdog, and all twelve runs take under 40 s together on the RTL.
        checker read answered SLVERR, a record of an unwritten task faulting
        task_invalid after the wake; a loss swept across fault reports, the
        park drain's end and checker-window answers, with the log, the loss
-       flags and each answer (SLVERR or full data) checked
+       flags and each answer (SLVERR or full data) checked, and each
+       report logged in full or missing by the edge at which the loss
+       reaches the synchronizer
      -
    * - rearm
      - fault on one core, context rewrite and re-arm while the others run,
        no false fault, and each of the 56 tasks switched in after the
        context writes of all the others; a switch faulting task_invalid and
        one timing out task_busy after the old task has moved on, then
-       CTX_READ of the old task against the model
+       CTX_READ of the old task against the model; an ARM and a clear of
+       CTRL.CHECK_EN 2 to 6 edges after a faulting switch whose save waits
+       behind the other cores' switches, then CTX_READ of the old task
      -
    * - migration
      - a task moving with a backlog on the old core (the wait, no false

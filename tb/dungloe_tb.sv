@@ -4393,6 +4393,249 @@ module dungloe_tb;
       push(a, OP_BRANCH, pool[a][0], 0, 1);
       wait_idle(1 << a);
     end
+
+    test_clear_during_save();
+  endtask
+
+  // CLEAR WHILE THE SAVE WAITS
+  // The ARM of a core and a clear of CTRL.CHECK_EN both reach the engines in
+  // the cycle before the fourth clk_core edge after the write's handshake,
+  // the edge at which the ARM clears flt_core.
+  localparam int CLEAR_EDGES = 4;
+
+  int loop_node [4];
+  int clear_parity;               // parity of the edges at which a clear lands
+  int clear_offsets [2][8][10];   // cases by clear, core and edges from the fault's rise
+  int clear_cases [2];
+  int clear_dropped [2];
+
+  // One node per bank whose only successor is a branch back to itself. A
+  // task there keeps its context whatever records of it are dropped, so the
+  // model stays right when checking stops with records still queued.
+  task automatic load_loop_nodes();
+    for (int b = 0; b < 4; b++) begin
+      bit used [256];
+      bit [27:0] start_addr;
+      int row;
+      for (int r = 0; r < 256; r++) begin
+        used[r] = 0;
+      end
+      foreach (bank_nodes[b][i]) begin
+        used[bank_nodes[b][i] % 256] = 1;
+      end
+      do begin
+        row = $urandom_range(255);
+      end while (used[row]);
+      loop_node[b] = 256 * b + row;
+      start_addr = 28'h0F00000 + 28'(b << 12);
+      prog_img[loop_node[b]] = make_node(start_addr, start_addr + 28'd24,
+                                         make_successor(1'b1, 2'd0, start_addr, 10'(loop_node[b])), '0, '0, '0,
+                                         10'(loop_node[b]));
+      prog_write_node(loop_node[b]);
+    end
+  endtask
+
+  function automatic context_t loop_context(int task_id);
+    bit [79:0] stack;
+    int bank;
+    bank = task_bank[task_id];
+    for (int i = 0; i < 8; i++) begin
+      stack[10 * i +: 10] = random_node(bank);
+    end
+    return make_context(10'(loop_node[bank]), $urandom_range(8, 4), stack);
+  endfunction
+
+  // Core c leaves task t for task u (written at the given depth), sends
+  // count records of u back to back and then one of its unwritten task,
+  // which faults task_invalid. The other cores offer a record in every cycle
+  // from warm cycles before u's first record, each switching task, so the
+  // store is busy and u's save waits for core c's write slot or for u's
+  // switch-in read. The clear comes offset edges after flt_core rises.
+  task automatic clear_during_save(int c, int depth, int count, int offset_wanted, int warm, bit check_off);
+    int t;
+    int u;
+    int calls;
+    int offer;
+    int rise;
+    int fell;
+    int clear_edge;
+    int offset;
+    context_t after;
+    context_t got;
+    item_t item;
+    string what;
+    t = pool[c][0];
+    u = 24 + c;
+    what = check_off ? "CTRL.CHECK_EN cleared" : "ARM";
+
+    // Task t current, task u written
+    push(c, OP_BRANCH, t, 0, 1);
+    wait_idle(1 << c);
+    task_bank[u] = c % 4;
+    set_depth(u, depth, depth);
+    need_call[u] = 1;
+    ctx_load(u, fresh_context(u));
+
+    // Records
+    gen_all(100, 1000, 0);
+    gen_on[c] = 0;
+    wait_cycles(warm);
+    @(posedge clk_core);
+    #0.1;
+    calls = 0;
+    for (int i = 0; i < count; i++) begin
+      if (depth + calls < 8 && $urandom_range(1) == 1) begin
+        push(c, OP_CALL, u);
+        calls++;
+      end else begin
+        push(c, OP_BRANCH, u);
+      end
+    end
+    item = new_item(OP_RECORD, 56 + c, CAUSE_TASK_INVALID);
+    item.rec = make_record(6'(56 + c), 2'd0, 28'($urandom), 28'($urandom));
+    pending[c].push_back(item);
+    offer = cycle;
+    @(negedge clk_core);
+
+    // Clear. flt_core rises 8 + 2 x count edges after u's first record, or
+    // one sooner to keep the core's slot parity, and a write started after
+    // edge e is taken at e + 3.
+    rise = offer + 8 + 2 * count;
+    if (rise_parity(c, CAUSE_TASK_INVALID, rise) != slot_parity) begin
+      rise--;
+    end
+    while (cycle < rise + offset_wanted - CLEAR_EDGES - 3) begin
+      @(negedge clk_core);
+    end
+    fell = -1;
+    if (check_off) begin
+      wr(REG_CTRL, 32'h0);
+    end else begin
+      fall_allowed[c] = 1;
+      fork
+        wr(REG_ARM, 32'(1 << c));
+        while (fell < 0 && cycle < rise + offset_wanted + 20) begin
+          @(negedge clk_core);
+          if (flt_core[c] === 1'b0 && cycle > rise_cycle[c] && rise_cycle[c] > offer) begin
+            fell = cycle;
+          end
+        end
+      join
+    end
+    clear_edge = request_cycle + CLEAR_EDGES;
+    rise = rise_cycle[c];
+    offset = clear_edge - rise;
+    if (expect_fault[c].active || rise <= offer) begin
+      bench_error($sformatf("bench: core %0d cleared at edge %0d, before its task_invalid fault rose", c, clear_edge));
+      offset = -1;
+    end else if (!check_off && fell != clear_edge) begin
+      bench_error($sformatf("bench: ARM taken at edge %0d cleared flt_core[%0d] at edge %0d, not %0d", request_cycle, c,
+                            fell, clear_edge));
+    end
+    if (check_off) begin
+      model.set_enabled(0);
+    end else begin
+      model.rearm(c);
+      wait_cycles(6);
+      if (flt_core[c] !== 1'b0) begin
+        bench_error($sformatf("flt_core[%0d] still high after ARM", c));
+      end
+      fall_allowed[c] = 0;
+    end
+    if (offset >= 0 && offset < 10) begin
+      clear_offsets[check_off][c][offset]++;
+    end
+
+    // Read-back with the traffic stopped
+    after = model.saved[u];
+    stop_traffic();
+    drain_log(c);
+    ctx_read_back(u, got);
+    clear_cases[check_off]++;
+    if (verbose) begin
+      $display("cycle %0d: core %0d task %0d depth %0d, %0d records, warm %0d, %s %0d edges after the rise, %s", cycle, c,
+               u, depth, count, warm, what, offset, context_text(got));
+    end
+    if (!same_context(got, after)) begin
+      clear_dropped[check_off]++;
+      bench_error($sformatf("core %0d left task %0d (depth %0d, %0d records) with a task_invalid switch, %s %0d edges after flt_core rose: CTX_READ gave %s, not its state after its records, %s",
+                            c, u, depth, count, what, offset, context_text(got), context_text(after)));
+    end
+
+    // Checking on again, with the tasks that were current rewritten
+    if (check_off) begin
+      arm_cores(9'(1 << c));
+      for (int s = 0; s < 8; s++) begin
+        foreach (pool[s][i]) begin
+          if (!model.saved_known[pool[s][i]]) begin
+            ctx_load(pool[s][i], model.saved[pool[s][i]]);
+          end
+        end
+      end
+      set_check(1);
+    end
+  endtask
+
+  // The rises of a core keep one parity and the clears keep theirs, so each
+  // core meets every second offset of the window. Cores 1 and 3 take one
+  // parity and cores 4 and 6 the other, and cores 2 and 5 for CTRL.CHECK_EN.
+  task automatic test_clear_during_save();
+    int cores [2][$];
+    int index;
+    stop_traffic();
+    rearm_faulted();
+    set_check(0);
+    load_loop_nodes();
+    for (int s = 0; s < 8; s++) begin
+      foreach (pool[s][i]) begin
+        ctx_load(pool[s][i], loop_context(pool[s][i]));
+      end
+    end
+    set_check(1);
+    call_permille = 0;
+    return_permille = 0;
+    @(negedge clk_core);
+    clear_parity = (clk_cfg === 1'b1) ? (cycle & 1) : ((cycle + 1) & 1);
+    if (slot_parity < 0) begin
+      bench_error("bench: no fault since the checker reset, so the slot parity is unknown");
+    end
+
+    cores[0] = '{1, 3, 4, 6};
+    cores[1] = '{2, 5};
+    index = 0;
+    for (int check_off = 0; check_off < 2; check_off++) begin
+      foreach (cores[check_off][i]) begin
+        int c;
+        c = cores[check_off][i];
+        for (int offset = 2; offset <= 6; offset++) begin
+          if (((clear_parity - slot_parity - c / 4 - offset) & 1) == 0) begin
+            for (int count = 2; count <= 4; count++) begin
+              clear_during_save(c, 4 + index % 5, count, offset, 3 * (index % 6), check_off);
+              index++;
+            end
+          end
+        end
+      end
+    end
+
+    for (int check_off = 0; check_off < 2; check_off++) begin
+      string what;
+      what = check_off ? "CTRL.CHECK_EN cleared" : "ARM";
+      $display("%s after a faulting switch: %0d cases, %0d saves lost", what, clear_cases[check_off],
+               clear_dropped[check_off]);
+      for (int offset = 2; offset <= 6; offset++) begin
+        int hits;
+        hits = 0;
+        for (int c = 0; c < 8; c++) begin
+          hits += clear_offsets[check_off][c][offset];
+        end
+        if (hits == 0) begin
+          bench_error($sformatf("bench: no case with %s %0d edges after the fault's rise", what, offset));
+        end
+      end
+    end
+    call_permille = 150;
+    return_permille = 150;
   endtask
 
   // CONFIGURATION PORT UNDER TASK SWITCHES
@@ -4701,8 +4944,11 @@ module dungloe_tb;
   endtask
 
   // The log must hold the oldest faults sent, in order and whole, each with
-  // its FAULT bit set, and no others. All of them when the park completed.
-  task automatic check_log_after_fall(verdict_t sent[$], bit all_kept, string when, output int held);
+  // its FAULT bit set, and no others. All of them when the park completed,
+  // or exactly expect_held when that is known. Every core in raised must
+  // keep its FAULT bit, logged or not.
+  task automatic check_log_after_fall(verdict_t sent[$], bit all_kept, string when, output int held,
+                                      input int expect_held = -1, input bit [7:0] raised = 8'h00);
     bit [31:0] fault_bits;
     bit [31:0] status;
     bit [31:0] entry;
@@ -4723,6 +4969,13 @@ module dungloe_tb;
     end
     if ((fault_bits[7:0] & ~sent_cores) != 8'h00) begin
       bench_error($sformatf("%s: FAULT %h names cores that sent no fault (%b)", when, fault_bits, sent_cores));
+    end
+    if ((fault_bits[7:0] & raised) != raised) begin
+      bench_error($sformatf("%s: FAULT %h lost the bits of cores whose flt_core rose before the loss (%b)", when,
+                            fault_bits, raised));
+    end
+    if (expect_held >= 0 && held != expect_held) begin
+      bench_error($sformatf("%s: log holds %0d of %0d faults, not %0d", when, held, sent.size(), expect_held));
     end
     for (int i = 0; i < held && i < sent.size(); i++) begin
       rd(REG_LOG_ENTRY, entry);
@@ -4772,6 +5025,14 @@ module dungloe_tb;
   // Fault reports: pwr_chk_good falls in each cycle from the first record's
   // acceptance to well after both faults are logged, which takes in the
   // cycles of both reports on rpt_valid.
+  //
+  // With the report channel free, a report reaches the log's capture
+  // register two edges after its FAULT bit rises at edge R, so it is
+  // captured at edge R + 2. A fall after edge n is taken by the loss
+  // synchronizer at n + 1 and shows on its output at n + 2. The entry must
+  // therefore be missing for n up to R + 2, where the synchronized loss
+  // rises within two cycles of the capture (or the clamp cut the report
+  // before it), and logged in full from n = R + 3 on.
   task automatic loss_at_reports();
     int pairs [2][2];
     pairs = '{'{1, 2}, '{6, 7}};
@@ -4786,19 +5047,48 @@ module dungloe_tb;
       for (int j = 1; j <= 14; j++) begin
         int offer;
         int held;
+        int expect_held;
+        int rise_x;
+        int rise_y;
+        bit [7:0] raised;
         string when;
         when = $sformatf("loss %0d cycles after core %0d's faulting record (core %0d's two cycles later)", j, x, y);
         fault_watch = 0;
         fault_trail.delete();
         invalid_pair(x, y, offer);
+        rise_x = -1;
+        rise_y = -1;
         while (cycle < offer + j) begin
           @(negedge clk_core);
+          if (rise_x < 0 && flt_core[x] === 1'b1) begin
+            rise_x = cycle;
+          end
+          if (rise_y < 0 && flt_core[y] === 1'b1) begin
+            rise_y = cycle;
+          end
         end
         lose_power(0.0);
         pending[y].delete();
+
+        // Entries due
+        raised = '0;
+        expect_held = 0;
+        if (rise_x >= 0) begin
+          raised[x] = 1'b1;
+          expect_held += (offer + j >= rise_x + 3) ? 1 : 0;
+        end
+        if (rise_y >= 0) begin
+          raised[y] = 1'b1;
+          expect_held += (offer + j >= rise_y + 3) ? 1 : 0;
+        end
+        if (verbose) begin
+          $display("%s: pwr_chk_good fell after edge %0d, flt_core rose at %0d and %0d, %0d entries due", when,
+                   offer + j, rise_x, rise_y, expect_held);
+        end
+
         check_loss_recorded(1, when);
         wake_after_fall(1);
-        check_log_after_fall(fault_trail, 0, when, held);
+        check_log_after_fall(fault_trail, 0, when, held, expect_held, raised);
         watch_again();
         set_check(1);
         if (j == 1) begin
