@@ -23,10 +23,14 @@ proc iterm_centre {iterm} {
 # feed, and a gate's registers may spread over the whole width (an input
 # register's bits lie over their pins, across every byte lane), which puts
 # long leaf wires along the congested queue band. A gate whose registers
-# span more than 40 um is copied, one copy for each 40 um along the longer
-# side, and each gate moves to the centre of its registers, where its
-# subtree starts.
+# span more than 40 um is copied, and each gate moves to the centre of its
+# registers, where its subtree starts. Along the longer side a new copy
+# starts every 40 um and at every gap over 15 um between registers, so
+# that no copy clocks registers on both sides of a bank: on run 51's tree
+# seven configuration write registers on both sides of bank 1 arrived 86
+# ps after the port registers' mean, against a limit of 55.6 ps.
 set gate_span_um 40.0
+set gate_gap_um 15.0
 set gate_copies 0
 foreach instance [$chip getInsts] {
   if {![string match ICG* [[$instance getMaster] getName]]} continue
@@ -43,12 +47,27 @@ foreach instance [$chip getInsts] {
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set axis [expr {$width >= $height ? 0 : 1}]
-  set parts [expr {max(1, int(ceil(max($width, $height) / double([um $gate_span_um]))))}]
-  set sorted [lsort -integer -index $axis $sinks]
-  set total [llength $sorted]
-  for {set part 0} {$part < $parts} {incr part} {
-    set group [lrange $sorted [expr {$total * $part / $parts}] [expr {$total * ($part + 1) / $parts - 1}]]
-    if {![llength $group]} continue
+  if {max($width, $height) <= [um $gate_span_um]} {
+    set groups [list $sinks]
+  } else {
+    set groups {}
+    set group {}
+    foreach sink [lsort -integer -index $axis $sinks] {
+      set position [lindex $sink $axis]
+      if {[llength $group] && ($position - $start > [um $gate_span_um] || $position - $previous > [um $gate_gap_um])} {
+        lappend groups $group
+        set group {}
+      }
+      if {![llength $group]} {
+        set start $position
+      }
+      lappend group $sink
+      set previous $position
+    }
+    lappend groups $group
+  }
+  for {set part 0} {$part < [llength $groups]} {incr part} {
+    set group [lindex $groups $part]
     set gate $instance
     if {$part > 0} {
       set gate [odb::dbInst_create $chip [$instance getMaster] "[$instance getName]_part$part"]
@@ -566,3 +585,86 @@ for {set round 0} {$round < 6} {incr round} {
   if {$moved == 0} break
 }
 legalize
+
+# PORT REGISTER SKEW
+# Signoff holds every register on a port path within 55.6 ps of those
+# registers' mean clock arrival at SS. Leaves of the ungated tree in the
+# far south-east corner came 53 to 62 ps late on the trees of runs 51 and 52 (the
+# engines' wait counters), so a leaf buffer whose port registers arrive
+# more than 40 ps after the mean hangs one level up, once. The registers
+# are found as signoff finds them: endpoints of paths from the inputs but
+# the clock and scan ports, and startpoints of paths to the outputs.
+proc port_path_clock_pins {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_en scan_mode}} {
+      lappend inputs $port
+    }
+  }
+  set registers [dict create]
+  foreach path [find_timing_paths -path_delay max -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      set cell [get_cells -of_objects $pin]
+      dict set registers [get_full_name $cell] $cell
+    }
+  }
+  foreach path [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} {
+      set cell [get_cells -of_objects $pin]
+      dict set registers [get_full_name $cell] $cell
+    }
+  }
+  set pins {}
+  dict for {name cell} $registers {
+    if {![string match *DF* [[[sta::sta_to_db_inst $cell] getMaster] getName]]} continue
+    lappend pins [get_pins -of_objects $cell -filter "direction == input && is_clock"]
+  }
+  return $pins
+}
+
+set port_skew_late_ps 40.0
+estimate_parasitics -placement
+set port_clock_pins [port_path_clock_pins]
+set total 0.0
+foreach pin $port_clock_pins {
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+}
+set port_mean [expr {$total / [llength $port_clock_pins]}]
+set late_leaves [dict create]
+foreach pin $port_clock_pins {
+  set late [expr {[get_property $pin arrival_max_rise] - $port_mean}]
+  if {$late <= $port_skew_late_ps} continue
+  set driver [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK] getNet]
+  set driver [$driver getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    dict set late_leaves [[$driver getInst] getName] [$driver getInst]
+  }
+}
+set lifted 0
+dict for {name leaf} $late_leaves {
+  set input [$leaf findITerm A]
+  set parent_driver [[$input getNet] getFirstOutput]
+  if {$parent_driver eq "NULL" || ![string match BUF* [[[$parent_driver getInst] getMaster] getName]]} continue
+  set grandparent [[[$parent_driver getInst] findITerm A] getNet]
+  if {[llength [$grandparent getBTerms]]} continue
+  $input disconnect
+  $input connect $grandparent
+  incr lifted
+}
+estimate_parasitics -placement
+set worst_late -1e9
+set worst_early 1e9
+set total 0.0
+foreach pin $port_clock_pins {
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+}
+set port_mean [expr {$total / [llength $port_clock_pins]}]
+foreach pin $port_clock_pins {
+  set offset [expr {[get_property $pin arrival_max_rise] - $port_mean}]
+  set worst_late [expr {max($worst_late, $offset)}]
+  set worst_early [expr {min($worst_early, $offset)}]
+}
+puts [format "clock: %d port registers, %d late leaves hung one level up, now %+.1f to %+.1f ps from their mean at SS" \
+  [llength $port_clock_pins] $lifted $worst_early $worst_late]

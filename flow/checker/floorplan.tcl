@@ -198,6 +198,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.096 -pitch 5.4 \
 # over 84 um, but sparsely: the rest of M6 over the bank row carries the
 # crossbar.
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+# The core's M5 straps stop at the banks' keep-out, 6.5 um above the last M6
+# row, and the tree's buffers by the banks' clock pins sit on the rails
+# there. One more M6 pair just under the keep-out feeds them: the drop
+# estimate at signoff's power fell from 2.75 to 1.84 mV at those buffers
+# on run 51's tree.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -number_of_straps 1 \
+  -offset [expr {$bank_y - $keep_out - 1.1 - $core_bottom}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -243,8 +250,12 @@ foreach queue $queues {
   # of a pair are 0.17 um apart.
   # pdngen takes -instances as regular expressions.
   set pattern [string map {\\ \\\\ [ \\[ ] \\] . \\.} [$queue getName]]
+  # Below the queue the halo is shorter than the keep-out: with the full
+  # keep-out pdngen ended the core's M5 straps half a micron short of the
+  # last rail, which was then fed only from beside the pair (3.4 mV on VSS
+  # in the estimate, 2.8 mV with the straps reaching it).
   define_pdn_grid -name queue$index -macro -instances [list ^$pattern\$] -voltage_domains Core \
-    -halo [list 0 $keep_out 0 $keep_out]
+    -halo [list 0 1.0 0 $keep_out]
   add_pdn_stripe -grid queue$index -layer M5 -width 0.312 -spacing [expr {$strap_step - 0.312}] -pitch 1.5 \
     -offset [expr {fmod(min($vss, $vdd) - $left, 1.5)}] -starts_with [expr {$vss < $vdd ? "GROUND" : "POWER"}]
   add_pdn_stripe -grid queue$index -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.364

@@ -82,7 +82,72 @@ proc legalize {args} {
   global block
   set pad [dict get {checker 1 dungloe 0} $block]
   set_placement_padding -global -left $pad -right $pad
+  if {$block eq "checker"} {
+    clock_cells_off_row_ends
+  }
   detailed_placement {*}$args
+}
+
+# ROW ENDS
+# A row beside a macro's keep-out is fed only from the first M5 strap in
+# from its end, up to 5 um of M1 and M2 rail away. A clock buffer there gave
+# signoff's worst static drop in run 48 (clkbuf_macro_15, 0.89%), so every
+# placed clock cell in such an end moves in past the strap before each
+# legalization. Fixed and locked cells stay where they are.
+proc clock_cells_off_row_ends {} {
+  set chip [ord::get_db_block]
+  set straps {}
+  foreach swire [[$chip findNet VDD_CHK] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5"} {
+        lappend straps [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [$wire yMin] [$wire yMax]]
+      }
+    }
+  }
+  set ends [dict create]
+  foreach row [$chip getRows] {
+    set box [$row getBBox]
+    set centres {}
+    foreach strap $straps {
+      lassign $strap x low high
+      if {$x > [$box xMin] && $x < [$box xMax] && $low <= [$box yMin] && $high >= [$box yMax]} {
+        lappend centres $x
+      }
+    }
+    if {[llength $centres]} {
+      dict lappend ends [$box yMin] [list [$box xMin] [$box xMax] \
+        [tcl::mathfunc::min {*}$centres] [tcl::mathfunc::max {*}$centres]]
+    }
+  }
+  set slack [um 1.0]
+  set inside [um 0.6]
+  set moved 0
+  foreach instance [$chip getInsts] {
+    if {[$instance getPlacementStatus] ne "PLACED" || [[$instance getMaster] isBlock]} continue
+    set clock 0
+    foreach iterm [$instance getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {!$clock} continue
+    set box [$instance getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {![dict exists $ends [$box yMin]]} continue
+    foreach segment [dict get $ends [$box yMin]] {
+      lassign $segment left right first last
+      if {$centre < $left || $centre > $right} continue
+      if {$centre < $first - $slack} {
+        $instance setLocation [expr {$first + $inside - $width / 2}] [$box yMin]
+        incr moved
+      } elseif {$centre > $last + $slack} {
+        $instance setLocation [expr {$last - $inside - $width / 2}] [$box yMin]
+        incr moved
+      }
+    }
+  }
+  puts "legalize: $moved clock cells moved in from the ends of their rows"
 }
 
 # SETUP REPAIR
