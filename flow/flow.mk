@@ -197,10 +197,11 @@ CHECKER_CORNER_VIEWS := $(BUILD)/checker/checker_FF.lib $(BUILD)/checker/checker
 # extracted parasitics and routes every signal net again, and the last
 # round writes 6_eco.odb. In a round each test mode repairs its own hold in
 # a session of its own, as in the hold stage, and the functional mode comes
-# last. The partition takes one round in the functional mode alone, which
-# only swaps cells between threshold voltages and keeps every wire
+# last. The partition takes two rounds in the functional mode alone: the
+# first only swaps cells between threshold voltages and keeps every wire,
+# the second mends slew and hold and routes only what it changed
 # (flow/checker/eco.tcl).
-ECO_ROUNDS_checker := 1
+ECO_ROUNDS_checker := 2
 ECO_ROUNDS_dungloe := 2
 ECO_MODES_checker :=
 ECO_MODES_dungloe := $(HOLD_MODES_dungloe)

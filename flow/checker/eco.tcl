@@ -20,3 +20,15 @@ set eco_repair 1
 set eco_route none
 set eco_setup_margin 20
 set eco_hold_margin 6
+
+# SECOND ROUND
+# Swaps leave hold (-3.8 ps at FF on 10 endpoints in run 48) and slew (12
+# pins over 320 ps at SS) as the repair stage left them. The last round
+# therefore mends slew and hold alone and routes only the nets that it
+# changed, with the DRT-1231 retries of flow/lib/eco.tcl. Setup is left to
+# the swaps of the first round, since a setup repair that buffers moves
+# many more cells.
+if {$stage eq "6_eco"} {
+  set eco_route changed
+  set eco_fix {design hold}
+}

@@ -72,6 +72,8 @@ set_global_routing_layer_adjustment M5-M7 0.10
 #                    the changed nets are routed again; "none": no wire
 #                    changes, and the repair only swaps cells between the
 #                    kit's threshold voltages to mend setup
+#   eco_fix          what a repair that changes wires mends, of design
+#                    (slew and capacitance), setup and hold
 #   eco_setup_margin, eco_hold_margin  the repair's margins in ps
 #   eco_edits        a proc run ahead of the repair (hand edits)
 # Routing every net again moves hold. On run 16's top the last round's
@@ -83,6 +85,7 @@ set_global_routing_layer_adjustment M5-M7 0.10
 # -36.0 ps after it with no margin).
 set eco_repair 1
 set eco_route all
+set eco_fix {design setup hold}
 set eco_setup_margin 25
 set eco_hold_margin 12
 proc eco_edits {} {}
@@ -92,6 +95,11 @@ if {[file exists $eco_file]} {
 }
 if {$eco_route ni {all changed none}} {
   error "eco: eco_route is '$eco_route', not all, changed or none"
+}
+foreach fix $eco_fix {
+  if {$fix ni {design setup hold}} {
+    error "eco: eco_fix holds '$fix', not design, setup or hold"
+  }
 }
 set route_changed [expr {$eco_route eq "changed" && $mode eq $flow_mode}]
 set route_kept [expr {$eco_route eq "none"}]
@@ -154,17 +162,21 @@ if {$eco_repair && $route_kept} {
     }
   }
 } elseif {$eco_repair} {
-  if {$mode eq $flow_mode} {
+  if {$mode eq $flow_mode && "design" in $eco_fix} {
     repair_design -slew_margin 20 -cap_margin 20
+  }
+  if {$mode eq $flow_mode && "setup" in $eco_fix} {
     if {$route_changed} {
       repair_setup -setup_margin $eco_setup_margin -skip_buffer_removal
     } else {
       repair_setup -setup_margin $eco_setup_margin
     }
   }
-  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-  repair_timing -hold -hold_margin $eco_hold_margin
-  set_dont_use $dont_use_cells
+  if {"hold" in $eco_fix} {
+    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+    repair_timing -hold -hold_margin $eco_hold_margin
+    set_dont_use $dont_use_cells
+  }
 }
 report_stage_timing ${stage}_${mode}_repaired spef
 
