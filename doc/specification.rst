@@ -1544,9 +1544,10 @@ has a watchdog, and all twelve runs take under 40 s together on the RTL.
      -
 
 Sign-off's mutation check draws its mutants itself and runs the bench on
-each. On the RTL of the repairs of design review rows 45 to 47 it catches
-every checker mutant (30 of 30, control 20 of 20), with two tests added for
-the last two survivors. With the context port's cfg_hold term
+each. On the RTL of the repairs of design review rows 45 to 48 it catches
+every checker mutant (30 of 30, control 20 of 20) and 26 of 30 at the top
+(control 19 of 20), with two tests added for the last two checker
+survivors. With the context port's cfg_hold term
 held at 0, a switch to the written task lands ahead of a waiting CTX_WRITE
 at its turn and the write is refused up to 24 cycles after its handshake,
 which the axi run judges against the idle answer plus the 8 cycles of the
@@ -1557,9 +1558,14 @@ CTX_READ of both tasks shows the merged write.
 
 At the top a park synchronizer's second stage clocked on the falling edge
 survives as well; it moves the request by one edge, within the
-synchronizer's own uncertainty for an asynchronous input. Three more
+synchronizer's own uncertainty for an asynchronous input. Four more
 mutants at the top survive, and we found no run through the top's ports
 that tells them from the design:
+
+* the fault log's first check of the synchronized loss held at 0,
+  because the lost latch clears only while the sequencer is off or parked,
+  when no report is in the log's hold, so a loss seen after the first edge
+  of the hold is also seen after the second, which the log checks again;
 
 * the clamp of cfg_rdata bit 26 held open, because the core-side registers
   use the captured cfg_rdata only with the captured cfg_ack high, and both
