@@ -589,9 +589,12 @@ legalize
 # PORT REGISTER SKEW
 # Signoff holds every register on a port path within 55.6 ps of those
 # registers' mean clock arrival at SS. Leaves of the ungated tree in the
-# far south-east corner came 53 to 62 ps late on the trees of runs 51 and 52 (the
-# engines' wait counters), so a leaf buffer whose port registers arrive
-# more than 40 ps after the mean hangs one level up, once. The registers
+# far south-east corner came 53 to 62 ps late on the trees of runs 51 and
+# 52 (the engines' wait counters), and with the RTL of 2adcb83 the engines'
+# state registers came 59 ps early. A leaf buffer whose port registers
+# arrive more than 40 ps after the mean therefore hangs one level up, and
+# one whose port registers arrive more than 40 ps before it gets a BUFx4
+# of its own in front, each at most twice, over up to four rounds. The registers
 # are found as signoff finds them: endpoints of paths from the inputs but
 # the clock and scan ports, and startpoints of paths to the outputs.
 proc port_path_clock_pins {} {
@@ -624,47 +627,79 @@ proc port_path_clock_pins {} {
   return $pins
 }
 
-set port_skew_late_ps 40.0
-estimate_parasitics -placement
-set port_clock_pins [port_path_clock_pins]
-set total 0.0
-foreach pin $port_clock_pins {
-  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+set port_skew_limit_ps 40.0
+proc port_offsets {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  set mean [expr {$total / [llength $pins]}]
+  return [lmap pin $pins {expr {[get_property $pin arrival_max_rise] - $mean}}]
 }
-set port_mean [expr {$total / [llength $port_clock_pins]}]
-set late_leaves [dict create]
-foreach pin $port_clock_pins {
-  set late [expr {[get_property $pin arrival_max_rise] - $port_mean}]
-  if {$late <= $port_skew_late_ps} continue
+
+proc register_leaf {pin} {
   set driver [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK] getNet]
   set driver [$driver getFirstOutput]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    dict set late_leaves [[$driver getInst] getName] [$driver getInst]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return "NULL"
   }
+  return [$driver getInst]
 }
-set lifted 0
-dict for {name leaf} $late_leaves {
-  set input [$leaf findITerm A]
-  set parent_driver [[$input getNet] getFirstOutput]
-  if {$parent_driver eq "NULL" || ![string match BUF* [[[$parent_driver getInst] getMaster] getName]]} continue
-  set grandparent [[[$parent_driver getInst] findITerm A] getNet]
-  if {[llength [$grandparent getBTerms]]} continue
-  $input disconnect
-  $input connect $grandparent
-  incr lifted
-}
+
 estimate_parasitics -placement
-set worst_late -1e9
-set worst_early 1e9
-set total 0.0
-foreach pin $port_clock_pins {
-  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+set port_clock_pins [port_path_clock_pins]
+set adjusted [dict create]
+set lifted 0
+set delayed 0
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+for {set round 0} {$round < 4} {incr round} {
+  set late_leaves [dict create]
+  set early_leaves [dict create]
+  foreach pin $port_clock_pins offset [port_offsets $port_clock_pins] {
+    set leaf [register_leaf $pin]
+    if {$leaf eq "NULL" || ([dict exists $adjusted [$leaf getName]] && [dict get $adjusted [$leaf getName]] >= 2)} continue
+    if {$offset > $port_skew_limit_ps} {
+      dict set late_leaves [$leaf getName] $leaf
+    } elseif {$offset < -$port_skew_limit_ps} {
+      dict set early_leaves [$leaf getName] $leaf
+    }
+  }
+  set changed 0
+  dict for {name leaf} $late_leaves {
+    if {[dict exists $early_leaves $name]} continue
+    set input [$leaf findITerm A]
+    set parent_driver [[$input getNet] getFirstOutput]
+    if {$parent_driver eq "NULL" || ![string match BUF* [[[$parent_driver getInst] getMaster] getName]]} continue
+    set grandparent [[[$parent_driver getInst] findITerm A] getNet]
+    if {[llength [$grandparent getBTerms]]} continue
+    $input disconnect
+    $input connect $grandparent
+    dict incr adjusted $name
+    incr lifted
+    incr changed
+  }
+  dict for {name leaf} $early_leaves {
+    if {[dict exists $late_leaves $name]} continue
+    set input [$leaf findITerm A]
+    set parent [$input getNet]
+    set delay [odb::dbInst_create $chip $delay_master "clkbuf_skew_$delayed"]
+    set delay_net [odb::dbNet_create $chip "clknet_skew_$delayed"]
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect $parent
+    [$delay findITerm Y] connect $delay_net
+    $input disconnect
+    $input connect $delay_net
+    lassign [$leaf getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    dict incr adjusted $name
+    incr delayed
+    incr changed
+  }
+  estimate_parasitics -placement
+  set offsets [port_offsets $port_clock_pins]
+  puts [format "clock: port registers round %d, %d late leaves hung one level up, %d early leaves delayed, now %+.1f to %+.1f ps from their mean at SS" \
+    $round [dict size $late_leaves] [dict size $early_leaves] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  if {$changed == 0} break
 }
-set port_mean [expr {$total / [llength $port_clock_pins]}]
-foreach pin $port_clock_pins {
-  set offset [expr {[get_property $pin arrival_max_rise] - $port_mean}]
-  set worst_late [expr {max($worst_late, $offset)}]
-  set worst_early [expr {min($worst_early, $offset)}]
-}
-puts [format "clock: %d port registers, %d late leaves hung one level up, now %+.1f to %+.1f ps from their mean at SS" \
-  [llength $port_clock_pins] $lifted $worst_early $worst_late]
+puts "clock: [llength $port_clock_pins] port registers, $lifted leaves hung one level up, $delayed delayed"
