@@ -533,6 +533,42 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      - 53 after global route
      - -
      - route not run
+   * - 51 run 47 repeated (`checker-run-51.rst`)
+     - `make repair-checker THREADS=7` on a clone of 37e84b0, empty build folder
+     - global route (repair stage stopped)
+     - -63.3 at global route (router's estimate), as run 47
+     - -1.19
+     - -
+     - 17 after global route, as run 47
+     - -
+     - 253 gate copies; port registers -55.2..+86.1 ps from their mean at SS at the tree; drop estimate 4.18 mV at a row-end clock buffer
+   * - 52 gate copies split at gaps (`checker-run-51.rst`)
+     - flow/lib/cts.tcl alone on run 51's placement, scratch folder, 4 threads
+     - tree stage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 223 gate copies; port registers -47.0..+62.7 ps, and -45.4..+42.4 ps with 7 late leaves hung one level up
+   * - 53 the flow of 40729df, RTL of 37e84b0 (`checker-run-51.rst`)
+     - `make repair-checker THREADS=7` on a clone with the flow before its commit, empty build folder
+     - global route (stopped)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - port registers -47.1..+40.8 ps at the tree (flow's report); 15,283 M3 pads on tracks
+   * - 54 the RTL of 2adcb83 with the flow of b46e606, tree of b60ae4e (`checker-run-51.rst`)
+     - `make route-checker THREADS=14` on a clone of b46e606, empty build folder; tree stage again after b60ae4e
+     - repair stage, still running when recorded
+     - -70.0 at global route (router's estimate)
+     - -1.53
+     - -
+     - 1 after global route (M6)
+     - -
+     - 48,809 cells at synthesis; 236 gate copies; port registers -34.9..+46.6 ps at the tree; place 509 s, tree 374 s, global route 631 s
 
 Run 4's repair_timing table::
 

@@ -22,107 +22,55 @@ runs/checker_final.png the partition alone.
 
 The RTL, the testbench, the flow from synthesis to GDS, the hand-off views
 and the project's own checks are in place at full size. The design is
-**not signed off**.
+**not signed off**, and the current RTL has not yet been laid out to GDS.
 
-Run 48 laid out the RTL of 1594425, which carries three repairs with
-bench tests that fail without them: a switch that faults task_invalid or
-task_busy now saves the old task (065b10c), context commands get a turn
-at the context store and are answered within 24 clk_core cycles of their
-AXI handshake under any trace (b025632), and each clamped checker output
-passes one always-on register before any logic uses it, with the crossing
-entry for pwr_chk_good narrowed to those registers (039db78). The bench
-has since gained the tests that catch the last two checker mutants
-(f53abb9). Run 48 is `make signoff THREADS=14 RECORD=1` with the flow of
-cfa3b6d (the same as now, 004f643), on a copy of run 47's build folder
-through the checker's repair stage, whose inputs are the same in content
-(synthesis again gave the same netlist). The checker routed to zero
-violations after pass 27 (16,038 s at fourteen threads) and both levels
-reached GDS. The sign-off command gives:
+The current RTL (69e5784) mends the last known defects of the context
+save and the fault log (design review row 48): a save owed by a faulting
+switch survives a re-arm or a disable and the owner view holds the task
+until its write-back is issued (851f4c9), and the fault log holds each
+captured report two cycles and drops it if the synchronized loss rises
+(69e5784). The bench has a test for each that fails on the RTL before the
+mend (2adcb83), and all twelve runs pass at both levels. On 8fc3c45
+signoff's mutants check catches 30 of 30 checker mutants (control 20 of
+20) and 26 of 30 at the top (control 19 of 20), and coverage reads
+99.65% / 99.11% and 97.32% / 96.52%.
 
-* checker SIGNOFF OPEN, 23 checks passing (drc, lvs, routing, crossings,
-  gatesim, equiv, bench, coverage, mutants among them), open ir (0.89% /
-  0.75%), slack (setup +20.6 ps at SS, hold -3.8 ps at FF on 10
-  endpoints), clocks (port skew 88.6 ps at SS) and electrical (12 slew
-  pins at SS), each in signoff/pending;
-* top SIGNOFF OPEN, 28 checks passing (setup +33.4 ps, hold +7.1 ps,
-  crossings with the narrowed entry, drc, lvs), open only levels, which
-  waits on the checker's PASS.
+The last layout is run 48, of the RTL of 1594425 before these mends,
+with the flow of cfa3b6d; its databases are gone, so it can no longer be
+routed again or checked further. Its sign-off gave the checker SIGNOFF
+OPEN with slack (hold -3.8 ps at FF on 10 endpoints), clocks (port skew
+88.6 ps at SS), electrical (12 slew pins) and ir (0.89% / 0.75%) open,
+and the top SIGNOFF OPEN on its levels check alone (runs/checker-run-48.rst).
 
-The project's own scripts (scan shift, clamps, SLVT share, utilization,
-reset, power cycle, flat timing, clock slew, hand-off views) did not run
-on run 48, so their figures below are of earlier RTL (runs/checker-run-48.rst).
-The run 48 figures in this file come from the RTL of 1594425 and the flow
-of cfa3b6d, which equals the flow at 004f643.
+The flow has since gained a fix for each of those items
+(runs/checker-run-51.rst):
 
-Earlier layouts, of the RTL before 065b10c:
+* static drop: clock cells move off the row ends beside macro keep-outs,
+  the core's M5 straps reach the last rail under the queues, and one more
+  M6 pair runs under the banks (40729df); the drop estimate at signoff's
+  macro power falls from 4.18 to 3.88 mV, with the queues themselves
+  worst;
+* port skew: gate copies split at gaps, and leaf buffers of late or early
+  port registers adjusted over four rounds (40729df, b60ae4e); run 54's
+  tree reads -34.9 to +46.6 ps from the mean at SS on its estimate, where
+  run 48's tree read -55.2 to +86.1 ps;
+* hold and slew: a second ECO round that mends slew and hold and routes
+  only the nets it changed (b46e606), not yet run on a routed database.
 
-The checker routes, and the committed flow converges from a clean
-checkout. Run 37 (`make signoff THREADS=8 RECORD=1` on a fresh clone of
-03921f9, build folder empty) routed the checker to zero violations after
-pass 32 in 10,387 s at eight threads, and the whole flow step passed in
-17,775 s. The sign-off command gives the checker SIGNOFF OPEN: everything
-that fails stands in signoff/pending, namely slack (-16.4 ps setup at SS,
--14.7 ps hold at FF on 264 endpoints), clocks (port skew 73.9 ps, clock-pin
-slew 75.7 ps at TT on 19 pins), two slew pins and static drop (0.91% /
-0.76%). Its drc, lvs and routing pass. The top passes everything but its
-levels check, which waits on the checker: its drc passes with the
-two-cut queue vias of 8b77d32, and its slack is +34.7 ps setup and +8.1
-ps hold. The project's scripts were still running when these figures
-were written (runs/checker-run-37.rst).
-
-Run 35 (run 29's global route with the scaled repair stage of 2092cc6,
-less its second setup pass) went through every step of `make signoff`.
-The checker fails only on slack (-9.9 ps setup at SS on 7 endpoints,
--10.4 ps hold at FF on 39), port skew (56.7 ps against 55.6 ps, one
-register) and static drop (0.76% / 0.81%); its drc, lvs, routing and
-electrical checks pass. The top fails only its drc, on the 459 M4.W.3
-markers of the five-cut queue vias that commit 8b77d32 removes, and its
-own timing passes (setup +24.9 ps, hold +8.4 ps). Flat timing fails
-inside the checker only (-9.9 ps setup, -4.4 ps hold), and 15 clock-tree
-pins stand over 65 ps at SS (246 in run 32). The scan, clamp, SLVT,
-utilization, reset and power-cycle scripts pass.
-
-The remaining hold misses sit behind the gated clock tree, whose wires
-came out about 18% longer than their global-route guides, so they are
-left to an ECO round on the route. Routing every net again after such a
-round lost 150 ps (run 33). Run 38 repaired run 35's route to +10.4 ps
-setup and +6.0 ps hold on its estimate with 318 cells, and routed only
-the nets it changed, but each of three forms of that route stopped after
-its first pass with DRT-1231 on one untouched register pin
-(runs/checker-run-37.rst).
-
-Since then (runs 39 to 45, runs/checker-run-39.rst and
-runs/checker-run-42.rst) the checker's flow has gained: a
-repair-stage split of clock nets whose driver is at the largest size and
-10 ps more hold margin there below the clock gates; an ECO round that
-keeps every wire and mends setup by threshold-voltage swaps alone
-(c06e10d; the round that routed its changes stopped on DRT-1231 five
-times on run 37's route, run 39); M5 straps whose M2 to M5 stacks leave
-their M3 pads on the M3 tracks (39e788f; the routes' last violations sat
-beside those pads); and a port buffer on every signal port but the scan
-ports, put back where repair removes it (86e1b15; run 37's rpt_ready had
-none). Run 43 routed run 40's repair database again and went through the
-new ECO round and sign-off's timing groups: setup is met (+20.3 ps at SS
-after 46 swaps), hold misses by 9.6 ps at FF on 27 endpoints (run 37: 264),
-clock-pin slew reads 62.6 ps at TT on 17 pins (run 37: 75.7 ps on 19), and
-port skew is worse, 82.9 ps with 212 of 1,028 port registers over (run 37:
-73.9 ps, 12). Run 42 (run 41's repair database with the grid rebuilt, the
-same repair-stage changes without the tree stage's port-register step)
-reads 72.7 ps with 32 over, so that step (054fe8c) is reverted (8b5f4bf);
-its hold misses by 8.3 ps on 38 endpoints, and its route held 2 violations
-from pass 27 to its bound. The grid and port-buffer changes have not been
-through a whole flow yet.
-`make signoff` now runs the two sign-off runs and the project's checks
-side by side once the flow is done (run 37 spent 7,816 s on them one
-after another).
+Run 54 takes the current RTL through this flow (`make route-checker
+THREADS=14` on a clone of b46e606, with the tree of b60ae4e): one
+global-route overflow (run 48's flow: 17) and -70.0 ps of setup on the
+router's estimate at global route. Its repair stage was still running
+when this was written, and its route, ECO rounds and every sign-off check
+are still to come.
 
 | target | requirement | measured | run |
 |---|---|---|---|
 | clock | 900 MHz at SS, 5% OCV, 3% setup uncertainty | checker +20.6 ps in signoff's slack (run 48); top +33.4 ps (run 48); earlier RTL: checker -16.4 ps (run 37), +20.3 ps (run 43); flat -9.9 ps inside the checker (run 35) | runs 48, 35, 37, 43 |
 | hold | 8 ps at FF (14 ps inside the checker) | checker -3.8 ps at FF in signoff's slack on 10 of 24,765 endpoints (run 48); top +7.1 ps, signoff's slack passing (run 48); earlier RTL: checker -14.7 ps on 264 (run 37), -9.6 ps on 27 (run 43); flat -4.4 ps at FF inside the checker (run 35) | runs 48, 35, 37, 43 |
 | clock tree | signoff's clocks check, clock-pin slew at most 60 ps at TT | checker in signoff's clocks check: run 48 clock-pin slew passes, port skew 88.6 ps at SS (67 of 1,036 port registers over 55.6 ps) and 65.5 ps at TT (4 over); earlier RTL: run 43 62.6 ps slew on 17 pins and 82.9 ps skew, run 37 75.7 ps and 73.9 ps; the project's clock-slew script last ran on run 35 (15 of 18,436 tree pins over 65 ps at SS) | runs 48, 35, 37, 43 |
-| fault latency | at most 9 cycles | 8 (bench_fault_latency_cycles) | bench, RTL of 81062a1 and of 1594425 |
-| throughput | at least 995 records per 1,000 cycles per engine | 999 (3,996 for 4 engines; 3,997 on 1594425), 996 with shared code | bench run workload, RTL of 81062a1 and of 1594425 |
+| fault latency | at most 9 cycles | 8 (bench_fault_latency_cycles) | bench at both levels, RTL of 69e5784 (`signoff run --only lock,design,bench`) |
+| throughput | at least 995 records per 1,000 cycles per engine | 999 (3,997 for 4 engines), 996 with shared code | bench run workload, RTL of 69e5784 |
 | context commands | answered under any trace (interface, Checker window: 24 cycles) | 22 cycles from the handshake with every core switching on every record (0.88 switches per cycle), 14 idle | bench run axi, RTL of 1594425 |
 | instances | about 50,000 | 48,946 checker cells at synthesis; 65,827 + 6,795 standard cells at final without taps and fill (run 35, `make check-slvt`) | runs 35, 37 |
 | utilization | 53% starting, both levels | 53.3% at synthesis (`make check-floorplan`), 59.94% at final (`make check-utilization`, reported only) | runs 11, 35 |
@@ -135,8 +83,8 @@ after another).
 | unclamped checker outputs | none | 100 outputs, 100 clamps, on the final top (`make check-clamps`) | runs 32, 35 |
 | scan shift | every chain shifts | partition: 6 chains of 1,889 to 1,890 flops (11,337); top: those six and chains 6 of 930 and 7 of 156 (12,423 scan flops), all pass on the final netlists (`make check-scan`) | runs 32, 35 |
 | four-state power cycle | clean on the final netlist | passes on the final netlists (11,177 cycles, 200 with VDD_CHK off, 15 faults matched, no unknown at any top output or always-on state element) | runs 32, 35 |
-| coverage | 90% lines and branches | checker 99.7% / 99.1%, top 97.3% / 96.5% (signoff's coverage check) | `.ci/run` at 1594425 (empty HOME, clean clone) |
-| mutants | 85% of 30, 70% of 20 control | checker 30 of 30, control 20 of 20; top 27 of 30, control 19 of 20, the top's survivors without a port-visible difference (specification, Verification) | `signoff run --only lock,design,bench,mutants` at both levels on f53abb9 |
+| coverage | 90% lines and branches | checker 99.65% / 99.11%, top 97.32% / 96.52% (signoff's coverage check) | `signoff run --only lock,design,mutants,coverage` at both levels on a clean clone of b46e606 |
+| mutants | 85% of 30, 70% of 20 control | checker 30 of 30, control 20 of 20; top 26 of 30, control 19 of 20, the top's survivors without a port-visible difference (specification, Verification) | the same run on b46e606 |
 
 ### Static IR drop by rail
 
@@ -202,8 +150,9 @@ Closed:
   also cover a faulting switch's save (rearm), context commands under
   task switches at the full rate (axi) and a loss swept across fault
   reports, the drain's end and window answers (power_loss).
-- The RTL repairs of design review rows 45 to 47 (065b10c, b025632,
-  039db78), each with a bench test that fails without it (1594425).
+- The RTL repairs of design review rows 45 to 48 (065b10c, b025632,
+  039db78, 851f4c9, 69e5784), each with a bench test that fails without
+  it (1594425, 2adcb83).
 - Flow stages from synthesis to GDS, run end to end at both levels in run
   16, and since extended: SLVT for setup repair only, port buffers on the
   partition, the checker's clock tree designed to a 65 ps clock-path limit
@@ -242,49 +191,45 @@ Closed:
   both levels and these checks.
 
 Open (each in signoff/pending or the runs table):
-- Neither level is signed off: run 48 gives SIGNOFF OPEN at both (checker
-  ir, slack, clocks, electrical; top levels). The checker's hold misses by
-  3.8 ps on 10 endpoints, and the ECO round, which keeps every wire, adds
-  no hold buffer.
-- The project's scripts have not run on run 48's databases (scan shift,
-  clamps, SLVT share, utilization, reset, power cycle, flat timing, clock
-  slew, hand-off views, the GDS stream case).
-- Gaps left by the repairs (design review row 48): a re-arm during a
-  blocked save loses the save, and a re-arm meeting a switch in the same
-  compare cycle leaves one cycle in which another core could take the
-  task up stale; no bench run reaches either.
+- The current RTL (69e5784) has not been laid out to GDS: run 54 has
+  reached the checker's repair stage, and its route, both ECO rounds, the
+  top and `make signoff` are still to run. Neither level is signed off;
+  the last sign-off (run 48, earlier RTL) gave SIGNOFF OPEN at both.
+- The project's scripts (scan shift, clamps, SLVT share, utilization,
+  reset, power cycle, flat timing, clock slew, hand-off views, the GDS
+  stream case) last ran on run 35's databases, of earlier RTL.
+- The checker's hold and slew: run 48 missed hold by 3.8 ps at FF on 10
+  endpoints and had 12 pins over 320 ps at SS (worst _42858_/B 485.6
+  ps). The second ECO round of b46e606 is meant to mend both and has not
+  run; a round that routed its changes stopped on DRT-1231 in run 39,
+  which its retries are meant to get past.
+- The checker's port skew: run 48 signed off 88.6 ps at SS against 55.6
+  ps. Run 54's tree reads -34.9 to +46.6 ps on its estimate; routing has
+  added up to 12 ps before.
+- The checker's static drop: run 48 signed off 0.89% on VDD_CHK and 0.75%
+  on VSS (at most 0.6%). With 40729df the estimate's worst nodes are the
+  queues at 0.55%, but signoff read 1.7 times the estimate at run 48's
+  worst node, so the margin is uncertain. The per-rail sums at 1.25x are
+  not redone.
+- The checker's detailed route was slow above the fourth queue pair in run
+  48 (365 of 406 violations after pass 10 there, single passes of up to 25
+  minutes). Run 54 leaves one global-route overflow against 17, and its
+  route has not run.
+- An ARM that lands in the cycle of a fault raises flt_core one edge late
+  (design review row 49, seen outside the bench); whether a fault can then
+  miss the 9-cycle bound is not checked.
 - The crossings check on the synthesized top fails on clock-mux and reset
-  items that the routed netlist does not have; it passes on run 48's
+  items that the routed netlist does not have; it passed on run 48's
   routed top (11 of 11 items).
-- The checker's slack on its route: run 48 meets setup (+20.6 ps at SS)
-  and misses hold by 3.8 ps at FF on 10 endpoints (run 43: 9.6 ps on 27,
-  run 37: 14.7 ps on 264). The ECO round keeps every wire, so it repairs
-  no hold; a round that routed its changes stopped on DRT-1231 (run 39).
-- The checker's port skew: 88.6 ps at SS against 55.6 ps on 67 of 1,036
-  port registers and 65.5 ps at TT on 4 (run 48; run 42: 72.7 ps on 32).
-- The checker's detailed route is slow above the fourth queue pair: in
-  run 48, 365 of 406 violations after pass 10 lay there and single
-  passes took up to 25 minutes, although it reached zero after pass 27.
-  The route stage's clean-up rounds (91485cb) had nothing left to take,
-  so they have not yet routed anything.
-- Clock-pin slew passes signoff's clocks check on run 48; the project's
-  clock-slew script last ran on run 37 (38 tree pins over 65 ps at SS).
-- The checker's electrical check: 12 pins over 320 ps at SS in run 48
-  (worst _42858_/B 485.6 ps).
-- The grid of 39e788f and the placement of 86e1b15 went through the
-  whole flow in run 48 (from run 47's synthesis).
-- Flat timing over both levels fails inside the checker only (run 35:
-  func -9.9 ps setup at SS and -4.4 ps hold at FF); func_chk_off passes.
-- The checker's static IR drop: 0.89% on VDD_CHK and 0.75% on VSS in
-  signoff's ir on run 48 (at most 0.6%), worst at a macro clock buffer by
-  the fourth queue pair; the per-rail sums at 1.25x are not yet redone.
+- Flat timing over both levels failed inside the checker only in its last
+  run (run 35: -9.9 ps setup at SS, -4.4 ps hold at FF).
 - The top's levels check waits on a passing run of the checker.
 - Records of a task still queued on its old core after a migration are not
   ordered (specification, section Open limitations).
-- CI: the check on main at cfa3b6d passed in 1,793 s, above its 20-minute
-  aim, with the partition's placement and the early check on it as the
-  critical path.
-- Three top mutants and one control mutant survive, each without a
+- CI: the last check on main (37e84b0) passed in 1,334 s, above its
+  20-minute aim, with the partition's placement and the early check on it
+  as the critical path.
+- Four top mutants and one control mutant survive, each without a
   difference at the ports (specification, Verification).
 
 ## Tools
