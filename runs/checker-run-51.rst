@@ -152,16 +152,42 @@ tree stage with b60ae4e's tree (the same clone, pulled).
      - -63.3 ps
      - -70.0 ps (TNS -1.53 ns)
 
+The route then ran to zero violations in 2,486 s at fourteen threads
+(run 48: 16,038 s), and `make signoff THREADS=14 RECORD=1` on a0def15 took
+it through both ECO rounds and the top (flow step 2,816 s):
+
+* round 1: +8.8 then +20.0 ps setup on the extraction after 39 swaps,
+  hold -7.6 ps on the flow's report;
+* round 2 (repair_design and hold repair, changed nets routed): 229 cells
+  new or changed, 455 nets routed again, DRT-1231 on hot_cmp[8]_reg/SI
+  and on ctx_write_data[360]_reg/SE, each instance's nets cleared (clock
+  leaf nets among them), done in the third try; hold +4.3 ps, setup
+  -69.2 ps (TNS -0.58 ns) on the flow's extraction.
+
+Its sign-off runs were still running when this was recorded.
+
+Run 56: the second ECO round on a routed top
+--------------------------------------------
+
+Before run 54 reached its ECO, flow/lib/eco.tcl with eco_route changed
+and eco_fix {design hold} ran once on run 55's routed top (6_eco.odb, a
+scratch copy of the flow whose top ECO file selected them): 39 cells, 78
+nets routed again in the first try with no DRC marker, hold 6.1 to 12.2
+ps and setup met on the extraction.
+
 Run 55: the top on run 54's global-route views
 ----------------------------------------------
 
 `make final-dungloe VIEW_SOURCE=5_grt THREADS=10` in a copy of run 54's
-build folder, to lay out the always-on RTL of 69e5784 (84 more flops in
-the fault log) and run signoff's crossings on a routed top.
+build folder (its first global route), to lay out the always-on RTL of
+69e5784 (84 more flops in the fault log) and run signoff's crossings on a
+routed top. `signoff run signoff/dungloe.toml -j 8 --only
+crossings,structure,slack,clocks,electrical,sdc,constrained,exceptions,routing,equiv`
+passed all ten, crossings with 11 of 11 items, setup +31.5 ps and hold
++6.1 ps on those views.
 
 Not run
 -------
 
-The checker's route, its ECO rounds (the second round of b46e606 has not
-run on any database) and every sign-off check on a layout of the current
-RTL.
+Every sign-off check on run 54's final databases, and the project's
+scripts on them, were still running when this was recorded.

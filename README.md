@@ -58,11 +58,17 @@ The flow has since gained a fix for each of those items
   only the nets it changed (b46e606), not yet run on a routed database.
 
 Run 54 takes the current RTL through this flow (`make route-checker
-THREADS=14` on a clone of b46e606, with the tree of b60ae4e): one
-global-route overflow (run 48's flow: 17) and -70.0 ps of setup on the
-router's estimate at global route. Its repair stage was still running
-when this was written, and its route, ECO rounds and every sign-off check
-are still to come.
+THREADS=14` on a clone of b46e606, with the tree of b60ae4e, then `make
+signoff THREADS=14 RECORD=1` on a0def15): one global-route overflow (run
+48's flow: 17), and the checker routed to zero violations in 2,486 s
+(run 48: 16,038 s). The first ECO round met setup on the extraction
+(+20.0 ps after 39 swaps) with hold at -7.6 ps. The second round added
+229 cells and routed 455 nets in three tries (DRT-1231 twice, each time
+clearing a register's nets, clock leaves among them): hold then read
++4.3 ps but setup -69.2 ps on the flow's extraction, so the second round
+as it stands costs setup. The flow step passed in 2,816 s; the sign-off
+runs and the project's scripts were still running when this was written,
+so this README holds no sign-off figure of the current RTL.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -191,18 +197,19 @@ Closed:
   both levels and these checks.
 
 Open (each in signoff/pending or the runs table):
-- The current RTL (69e5784) has not been laid out to GDS: run 54 has
-  reached the checker's repair stage, and its route, both ECO rounds, the
-  top and `make signoff` are still to run. Neither level is signed off;
-  the last sign-off (run 48, earlier RTL) gave SIGNOFF OPEN at both.
+- Run 54 laid the current RTL out to GDS at both levels, but its sign-off
+  had not finished when this was written. Neither level is signed off;
+  the last finished sign-off (run 48, earlier RTL) gave SIGNOFF OPEN at
+  both.
 - The project's scripts (scan shift, clamps, SLVT share, utilization,
   reset, power cycle, flat timing, clock slew, hand-off views, the GDS
   stream case) last ran on run 35's databases, of earlier RTL.
 - The checker's hold and slew: run 48 missed hold by 3.8 ps at FF on 10
   endpoints and had 12 pins over 320 ps at SS (worst _42858_/B 485.6
-  ps). The second ECO round of b46e606 is meant to mend both and has not
-  run; a round that routed its changes stopped on DRT-1231 in run 39,
-  which its retries are meant to get past.
+  ps). The second ECO round of b46e606 got past DRT-1231 in run 54
+  (three tries) and took hold from -7.6 to +4.3 ps, but setup fell to
+  -69.2 ps on the flow's extraction; the retries clear clock leaf nets,
+  which is the likely cause and is not yet checked.
 - The checker's port skew: run 48 signed off 88.6 ps at SS against 55.6
   ps. Run 54's tree reads -34.9 to +46.6 ps on its estimate; routing has
   added up to 12 ps before.
@@ -213,8 +220,7 @@ Open (each in signoff/pending or the runs table):
   not redone.
 - The checker's detailed route was slow above the fourth queue pair in run
   48 (365 of 406 violations after pass 10 there, single passes of up to 25
-  minutes). Run 54 leaves one global-route overflow against 17, and its
-  route has not run.
+  minutes). Run 54 (one global-route overflow) routed in 2,486 s.
 - An ARM that lands in the cycle of a fault raises flt_core one edge late
   (design review row 49, seen outside the bench); whether a fault can then
   miss the 9-cycle bound is not checked.
