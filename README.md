@@ -66,9 +66,21 @@ signoff THREADS=14 RECORD=1` on a0def15): one global-route overflow (run
 229 cells and routed 455 nets in three tries (DRT-1231 twice, each time
 clearing a register's nets, clock leaves among them): hold then read
 +4.3 ps but setup -69.2 ps on the flow's extraction, so the second round
-as it stands costs setup. The flow step passed in 2,816 s; the sign-off
-runs and the project's scripts were still running when this was written,
-so this README holds no sign-off figure of the current RTL.
+as it stands costs setup. The flow step passed in 2,816 s. Sign-off of run 54:
+
+* checker SIGNOFF FAIL, 22 checks passing (drc, lvs, routing, equiv,
+  gatesim, crossings, bench, coverage, mutants among them): ir now meets
+  its limit (0.554%, 3.88 mV, at most 0.6%) and failed only because its
+  pending row had become stale, which is now removed; slack open on setup
+  (-69.2 ps at SS on 19 endpoints, hold +4.3 ps at FF), clocks open (port
+  skew 60.5 ps against 55.6 on 53 of 1,032 registers, clock-pin slew 60.6
+  ps at TT on 7 pins), electrical open (11 slew pins at SS);
+* top SIGNOFF OPEN, 27 checks passing, open only levels;
+* the project's scripts: scan shift (8 chains, 12,590 flops), clamps,
+  SLVT share, utilization, reset, power cycle, hand-off views and the GDS
+  stream case pass; flat timing fails on the checker's setup path
+  (-69.2 ps) and clock slew on 6 tree pins over 65 ps at SS (worst 69.3
+  ps).
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -197,27 +209,22 @@ Closed:
   both levels and these checks.
 
 Open (each in signoff/pending or the runs table):
-- Run 54 laid the current RTL out to GDS at both levels, but its sign-off
-  had not finished when this was written. Neither level is signed off;
-  the last finished sign-off (run 48, earlier RTL) gave SIGNOFF OPEN at
-  both.
-- The project's scripts (scan shift, clamps, SLVT share, utilization,
-  reset, power cycle, flat timing, clock slew, hand-off views, the GDS
-  stream case) last ran on run 35's databases, of earlier RTL.
+- Neither level is signed off: run 54 (current RTL) gives the checker
+  SIGNOFF FAIL (slack, clocks, electrical open; ir failed only on its
+  stale pending row, now removed) and the top SIGNOFF OPEN (levels).
+- Flat timing and clock slew fail on run 54 (the checker's setup path,
+  6 tree pins over 65 ps at SS); the other project scripts pass.
 - The checker's hold and slew: run 48 missed hold by 3.8 ps at FF on 10
   endpoints and had 12 pins over 320 ps at SS (worst _42858_/B 485.6
   ps). The second ECO round of b46e606 got past DRT-1231 in run 54
   (three tries) and took hold from -7.6 to +4.3 ps, but setup fell to
   -69.2 ps on the flow's extraction; the retries clear clock leaf nets,
   which is the likely cause and is not yet checked.
-- The checker's port skew: run 48 signed off 88.6 ps at SS against 55.6
-  ps. Run 54's tree reads -34.9 to +46.6 ps on its estimate; routing has
-  added up to 12 ps before.
-- The checker's static drop: run 48 signed off 0.89% on VDD_CHK and 0.75%
-  on VSS (at most 0.6%). With 40729df the estimate's worst nodes are the
-  queues at 0.55%, but signoff read 1.7 times the estimate at run 48's
-  worst node, so the margin is uncertain. The per-rail sums at 1.25x are
-  not redone.
+- The checker's port skew: 60.5 ps at SS against 55.6 ps on run 54
+  (run 48: 88.6 ps), with the credit output registers early, and
+  clock-pin slew 60.6 ps at TT on 7 pins.
+- The checker's static drop passes signoff on run 54 (0.554% against
+  0.6%, the queues worst); the per-rail sums at 1.25x are not redone.
 - The checker's detailed route was slow above the fourth queue pair in run
   48 (365 of 406 violations after pass 10 there, single passes of up to 25
   minutes). Run 54 (one global-route overflow) routed in 2,486 s.
