@@ -333,8 +333,6 @@ module chk_engine #(
   end
 
   // DECISION REGISTERS
-  // A switch that meets a clear in its compare cycle is dropped, so the clear
-  // still leaves the core with no task.
   always @(posedge clk) begin
     if (rst) begin
       pending_switch <= 1'b0;
@@ -345,7 +343,7 @@ module chk_engine #(
       claim_last <= 1'b0;
       rec_take <= 2'b00;
     end else begin
-      pending_switch <= switch_go & bank_grant & ~clear_cmp;
+      pending_switch <= switch_go & bank_grant;
       pending_check <= check_go & bank_grant;
       pending_leave <= leave;
       pending_drop <= park_drop;
@@ -397,6 +395,11 @@ module chk_engine #(
   wire [9:0] node_return = node_bank[229:220];
   wire       save_kept   = save_bank & ~pending_leave;
 
+  // A re-arm that meets a switch already granted is taken ahead of the switch's
+  // record, which then goes on as a switch from no task. Restarting the switch
+  // would put the record's verdict one loop late. A disable still drops it.
+  wire       switch_kept = pending_switch & enable;
+
   reg        live_next;
   reg        faulted_next;
   reg        deep_next;
@@ -407,10 +410,10 @@ module chk_engine #(
   reg  [79:0] stack_next;
 
   always @(*) begin
-    if (clear_bank) begin
-      live_next = save_kept;
-    end else if (pending_switch) begin
+    if (switch_kept) begin
       live_next = 1'b1;
+    end else if (clear_bank) begin
+      live_next = save_kept;
     end else if (pending_leave | pending_drop) begin
       live_next = 1'b0;
     end else begin
@@ -429,10 +432,10 @@ module chk_engine #(
   end
 
   always @(*) begin
-    if ((clear_bank & ~save_kept) | pending_drop) begin
-      deep_next = 1'b0;
-    end else if (pending_switch) begin
+    if (switch_kept) begin
       deep_next = pending_read;
+    end else if ((clear_bank & ~save_kept) | pending_drop) begin
+      deep_next = 1'b0;
     end else if (resp_bank) begin
       deep_next = 1'b0;
     end else begin
@@ -672,7 +675,7 @@ module chk_engine #(
 
       assign fault_next[k] = core_fault;
       assign ctx_read[k]   = bank_core[k] & pending_switch & pending_read;
-      assign ctx_cancel[k] = ((~enable | rearm[k]) & ~core_save) | (bank_core[k] & pending_drop);
+      assign ctx_cancel[k] = ((~enable | rearm[k]) & ~core_save & ~(bank_core[k] & switch_kept)) | (bank_core[k] & pending_drop);
       assign ctx_write[k]  = bank_core[k] & pending_leave;
     end
   endgenerate
