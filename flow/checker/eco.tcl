@@ -22,13 +22,13 @@ set eco_setup_margin 20
 set eco_hold_margin 6
 
 # SECOND ROUND
-# Swaps leave hold (-3.8 ps at FF on 10 endpoints in run 48) and slew (12
-# pins over 320 ps at SS) as the repair stage left them. The last round
-# therefore mends slew and hold alone and routes only the nets that it
-# changed, with the DRT-1231 retries of flow/lib/eco.tcl. Setup is left to
-# the swaps of the first round, since a setup repair that buffers moves
-# many more cells.
+# Swaps leave hold (-7.6 ps at FF in run 54) as the repair stage left it.
+# The last round therefore mends hold alone and routes only the nets that
+# it changed, with the DRT-1231 retries of flow/lib/eco.tcl. Slew repair is
+# left out: in run 54 it buffered nets that were already within the limit
+# (a BUFx16f on a 14-load net), and once routed they cost 89 ps of setup
+# (+20.0 to -69.2 ps) and left 11 pins over the slew limit in place of 2.
 if {$stage eq "6_eco"} {
   set eco_route changed
-  set eco_fix {design hold}
+  set eco_fix {hold}
 }

@@ -182,6 +182,15 @@ proc strict_query {command args} {
 # eight clk_core periods.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
+
+  # The checker's rpt_ready is held high by case analysis, which hides the
+  # slew of its net from repair. Sign-off still counts that slew (575.6 ps
+  # at SS on a 138 um net in run 54), so the flow leaves the port free. It
+  # has no input delay, so no path starts there.
+  set ready [get_ports -quiet rpt_ready]
+  if {[llength $ready]} {
+    unset_case_analysis $ready
+  }
   foreach {clock cycles} {clk_core 9 clk_cfg 4} {
     set capture [get_clocks -quiet $clock]
     if {[llength $capture] == 0} continue
