@@ -151,12 +151,14 @@ puts "clock: chains 0 to [expr {$chain_count - 1}] stitched again over [dict siz
 set_wire_rc -clock -layer M5
 
 # The builder characterizes its buffers up to Liberty's 320 ps unless told
-# otherwise, so it is held to 60 ps, under the SDC's 65 ps clock-path limit.
+# otherwise, so it is held to 50 ps. At 60 ps the routed tree of run 54
+# reached 69.3 ps at SS on trunk inputs, over the SDC's 65 ps clock-path
+# limit, and 60.6 ps at TT on seven register clock pins.
 # Leaves of 30 registers within 15 um on BUFx8 keep the branch loads small.
 # Without non-default rules on the tree: on a congested block the global
 # router otherwise drops them one net at a time, with a full round of
 # rip-up each.
-configure_cts_characterization -max_slew 60e-12
+configure_cts_characterization -max_slew 50e-12
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 15 \
@@ -592,8 +594,8 @@ legalize
 # far south-east corner came 53 to 62 ps late on the trees of runs 51 and
 # 52 (the engines' wait counters), and with the RTL of 2adcb83 the engines'
 # state registers came 59 ps early. A leaf buffer whose port registers
-# arrive more than 40 ps after the mean therefore hangs one level up, and
-# one whose port registers arrive more than 40 ps before it gets a BUFx4
+# arrive more than 30 ps after the mean therefore hangs one level up, and
+# one whose port registers arrive more than 30 ps before it gets a BUFx4
 # of its own in front, each at most twice, over up to four rounds. The registers
 # are found as signoff finds them: endpoints of paths from the inputs but
 # the clock and scan ports, and startpoints of paths to the outputs.
@@ -627,7 +629,10 @@ proc port_path_clock_pins {} {
   return $pins
 }
 
-set port_skew_limit_ps 40.0
+# The routed tree spreads further than this estimate: run 54 went from
+# -34.9..+46.6 ps here to 60.5 ps early at sign-off (the trace credit
+# registers), so the step aims 25 ps inside sign-off's limit.
+set port_skew_limit_ps 30.0
 proc port_offsets {pins} {
   set total 0.0
   foreach pin $pins {
