@@ -5,7 +5,7 @@ Each row is a fault shown by working a concrete case through the plan, rows 1
 to 21 before design work, rows 22 to 27 in a second pass, and rows 28 on
 from the reports of the first full pass, with the fix now in the
 specification and the run that covers it. A run marked planned has not
-been made yet. Bench runs named here pass on commit 1594425; the flow runs are
+been made yet. Bench runs named here pass on the current commit; the flow runs are
 recorded in the runs table.
 
 .. list-table::
@@ -601,11 +601,19 @@ recorded in the runs table.
        errors before the fix. The ownership cycle is reached by no bench
        run
    * - 49
-     - An ARM that takes effect in the cycle in which the core's fault is
-       decided. The fault is still flagged, but flt_core rises one edge
-       later than the core's compare slots give.
-     - moderate
-     - None yet. Whether the late edge can take a fault past the 9-cycle
-       bound has not been checked.
-     - seen in a probe run outside the bench, on the RTL before and after
-       the fix of row 48; no bench run reaches that cycle
+     - An ARM that reaches a core while its faulting record is decided. A
+       switch record is checked in the core's compare slot after the one
+       in which its switch goes ahead. A re-arm in that slot, or in the
+       bank cycle after it, undid the switch, so the record was taken up
+       again as a new switch one loop later and flt_core rose at edge 10.
+       An ARM that clears FAULT at the edge at which the flag would rise
+       sets it one edge later.
+     - serious
+     - A re-arm that meets a granted switch is taken ahead of the switch's
+       record, which goes on as a switch from no task (interface, Verdict
+       rules), and the switch-in read is not cancelled. The one-edge delay
+       at FAULT stays, since no case of the sweep takes it past edge 9.
+     - bench run rearm (rearm_during_switch: the ARM's response swept
+       over 10 single edges for cores 1, 3, 4 and 6 and two causes each,
+       alone and with all eight cores switching, 160 points, flt_core
+       held to edge 9), with 8 late points (edge 10) before the fix

@@ -91,7 +91,11 @@ current task keeps the state it had before the faulting record (after cause 7
 the pop has already been made). The current task of a faulted core is never
 written back, whether at a re-arm, at a park or when another core takes it up.
 Re-arming leaves the core with no current task, so software rewrites the
-task's context before the task runs again.
+task's context before the task runs again. A re-arm that reaches the core
+while a switch record's bank read is already granted is taken ahead of that
+record, which goes on as a switch from no task with the same verdict and
+timing, so the core then holds the record's task. The old task's save,
+queued with the grant, is still made.
 
 A switch that faults with cause 1 or 8 saves the old task as any switch does
 and leaves the core with no current task. The save is made at the fault (for

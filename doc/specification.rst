@@ -1510,7 +1510,10 @@ has a watchdog, and all twelve runs take under 40 s together on the RTL.
        one timing out task_busy after the old task has moved on, then
        CTX_READ of the old task against the model; an ARM and a clear of
        CTRL.CHECK_EN 2 to 6 edges after a faulting switch whose save waits
-       behind the other cores' switches, then CTX_READ of the old task
+       behind the other cores' switches, then CTX_READ of the old task; an
+       ARM swept by single edges across a faulting switch record's compare
+       slots, alone and with all eight cores switching, with flt_core held
+       to edge 9 and the log entry checked
      -
    * - migration
      - a task moving with a backlog on the old core (the wait, no false

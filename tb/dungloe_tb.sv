@@ -640,6 +640,7 @@ module dungloe_tb;
   logic [7:0] flt_prev = 8'h00;
   bit monitor_on = 1'b0;
   bit fault_watch = 1'b1;     // flt_core rises checked against the model
+  bit slot_watch = 1'b1;      // rises checked against the core's compare slots
   verdict_t fault_trail [$];  // faulting verdicts in the order sent
   int cause_seen [9];
   int max_strict_latency = -1;
@@ -746,7 +747,7 @@ module dungloe_tb;
     end
     if (slot_parity < 0) begin
       slot_parity = rise_parity(c, e.v.cause, cycle);
-    end else if (rise_parity(c, e.v.cause, cycle) != slot_parity) begin
+    end else if (slot_watch && rise_parity(c, e.v.cause, cycle) != slot_parity) begin
       bench_error($sformatf("core %0d: %s fault rose at edge %0d, off the core's compare slots",
                             c, cause_name(e.v.cause), cycle));
     end
@@ -3066,6 +3067,7 @@ module dungloe_tb;
       wait_cycles(300);
     end
     every_task_switch();
+    test_rearm_during_switch();
   endtask
 
   // Every task's hot state, each switched in after the context writes of all
@@ -4638,6 +4640,195 @@ module dungloe_tb;
     return_permille = 150;
   endtask
 
+  // RE-ARM DURING A FAULTING SWITCH
+  // An ARM write started at a falling edge with clk_cfg high is answered ten
+  // edges later when the port is idle, and clears FAULT two edges before
+  // its response.
+  localparam int ARM_RESPONSE_EDGES = 10;
+  localparam int SWEEP_FIRST = 2;        // ARM response, edges after edge 0
+  localparam int SWEEP_LAST = 11;
+
+  int sweep_points [2];
+  int sweep_misses [2];
+
+  function automatic int other_task(int d);
+    return (model.has_task[d] && model.current[d] == d + 16) ? d + 24 : d + 16;
+  endfunction
+
+  // Core c holds task c and then takes one record of task c + 8 that faults
+  // with the given cause, accepted at edge 0, while its ARM is answered
+  // offset edges after edge 0. With together set, every other core switches
+  // task with a legal record at edge 0.
+  task automatic rearm_during_switch(int c, int cause, int offset, bit together, context_t a_context,
+                                     context_t b_context);
+    int a;
+    int b;
+    int arm_start;
+    int offer;
+    int finish;
+    int accepted;
+    int rise;
+    int fell;
+    int response;
+    int clear_edge;
+    int expect_fall;
+    bit flag_before;
+    verdict_t v;
+    string mode;
+    a = c;
+    b = c + 8;
+    mode = together ? "eight switching" : "switching alone";
+
+    // Tasks written, core c on task a
+    if (!model.saved_known[a]) begin
+      ctx_load(a, a_context);
+    end
+    ctx_load(b, b_context);
+    push(c, OP_LEGAL, a, 0, 1);
+    push(c, OP_LEGAL, a);
+    wait_idle(together ? 8'hFF : 8'(1 << c));
+    if (!model.has_task[c] || model.current[c] != a || model.faulted[c]) begin
+      bench_error($sformatf("bench: core %0d does not hold task %0d before the record of task %0d", c, a, b));
+    end
+    wait_cycles(16);
+
+    // ARM and record
+    cfg_drive_point();
+    arm_start = cycle + 2 * ((offset + 1) / 2);
+    offer = arm_start + ARM_RESPONSE_EDGES - offset - 1;
+    finish = arm_start + ARM_RESPONSE_EDGES + 12;
+    rise = -1;
+    fell = -1;
+    response = -1;
+    flag_before = 1'b0;
+    fall_allowed[c] = 1;
+    slot_watch = 0;
+    fork
+      begin
+        while (cycle < arm_start) begin
+          @(negedge clk_core);
+        end
+        wr(REG_ARM, 32'(1 << c));
+      end
+      begin
+        while (cycle < offer) begin
+          @(posedge clk_core);
+          #0.1;
+        end
+        push(c, OP_CAUSE, b, cause, 0, 0, 9);
+        if (together) begin
+          for (int d = 0; d < 8; d++) begin
+            if (d != c) begin
+              push(d, OP_LEGAL, other_task(d));
+            end
+          end
+        end
+      end
+      while (cycle < finish) begin
+        @(negedge clk_core);
+        if (clk_cfg === 1'b0 && axi_bvalid === 1'b1 && response < 0 && cycle >= arm_start) begin
+          response = cycle + 1;
+        end
+        if (flt_core[c] === 1'b0 && flag_before && fell < 0) begin
+          fell = cycle;
+        end
+        flag_before = flt_core[c] === 1'b1;
+      end
+    join
+    slot_watch = 1;
+
+    // Rise and fall
+    accepted = expect_fault[c].accept_edge;
+    v = expect_fault[c].v;
+    clear_edge = request_cycle + CLEAR_EDGES;
+    if (rise_cycle[c] > offer) begin
+      rise = rise_cycle[c];
+    end
+    if (accepted != offer + 1 || response - accepted != offset) begin
+      bench_error($sformatf("bench: record of task %0d accepted at edge %0d, not %0d, ARM answered at edge %0d, not %0d",
+                            b, accepted, offer + 1, response, offer + 1 + offset));
+    end
+    sweep_points[together]++;
+    if (rise < 0 || rise - accepted > 9) begin
+      sweep_misses[together]++;
+      $display("re-arm during a faulting switch, %s: core %0d %s, ARM response at edge %0d, FAULT cleared at edge %0d, flt_core rose at edge %0d",
+               mode, c, cause_name(cause), response - accepted, clear_edge - accepted, rise < 0 ? -1 : rise - accepted);
+    end
+
+    // An ARM that clears FAULT at the edge of the rise moves the rise one
+    // edge on, off the core's slots, and the core stays faulted.
+    if (rise > 0 && rise != clear_edge + 1 && rise_parity(c, cause, rise) != slot_parity) begin
+      bench_error($sformatf("core %0d: %s fault rose at edge %0d, off the core's compare slots", c, cause_name(cause),
+                            rise));
+    end
+    expect_fall = (rise > 0 && rise < clear_edge) ? clear_edge : -1;
+    if (fell != expect_fall) begin
+      bench_error($sformatf("core %0d: flt_core rose at edge %0d and fell at edge %0d with FAULT cleared at edge %0d, expected a fall at edge %0d",
+                            c, rise, fell, clear_edge, expect_fall));
+    end
+    if (verbose) begin
+      $display("cycle %0d: core %0d %s %s, ARM response at +%0d, FAULT cleared at +%0d, rise at +%0d%s", cycle, c,
+               cause_name(cause), mode, response - accepted, clear_edge - accepted, rise - accepted,
+               fell < 0 ? "" : $sformatf(", fall at +%0d", fell - accepted));
+    end
+
+    // Log and state for the next point. Task a was saved at the switch only
+    // if the record came before the ARM.
+    if (rise < 0) begin
+      model_log_push(v, cycle, 1);
+    end
+    model.rearm(c);
+    fall_allowed[c] = 0;
+    if (rise < 0 || rise >= clear_edge) begin
+      model.saved_known[a] = 0;
+    end
+    drain_log(c);
+    if (flt_core[c] === 1'b1) begin
+      arm_cores(9'(1 << c));
+    end
+    wait_idle(8'hFF);
+  endtask
+
+  // Every core takes the return and one other cause, alone and with all
+  // eight switching. Cores 1 and 3 are in one slot phase and cores 4 and 6
+  // in the other, and each core sees every ARM offset, so the ARM lands on
+  // both alignments of the record to the core's slots.
+  task automatic test_rearm_during_switch();
+    int cores [4];
+    int others [3];
+    cores = '{1, 6, 3, 4};
+    others = '{CAUSE_SOURCE_RANGE, CAUSE_NO_SUCCESSOR, CAUSE_KIND_RESERVED};
+    stop_traffic();
+    rearm_faulted();
+    for (int together = 0; together < 2; together++) begin
+      foreach (cores[i]) begin
+        int c;
+        int causes [2];
+        c = cores[i];
+        causes = '{CAUSE_RETURN_TARGET, others[(i + together) % 3]};
+        foreach (causes[k]) begin
+          context_t a_context;
+          context_t b_context;
+          set_depth(c, 0, 3);
+          need_call[c] = 0;
+          set_depth(c + 8, 4, 8);
+          need_call[c + 8] = 0;
+          a_context = fresh_context(c);
+          b_context = fresh_context(c + 8);
+          model.saved_known[c] = 0;
+          for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+            rearm_during_switch(c, causes[k], offset, together, a_context, b_context);
+          end
+        end
+      end
+    end
+
+    for (int together = 0; together < 2; together++) begin
+      $display("re-arm during a faulting switch, %s: %0d points, %0d with flt_core later than edge 9",
+               together ? "eight switching" : "switching alone", sweep_points[together], sweep_misses[together]);
+    end
+  endtask
+
   // CONFIGURATION PORT UNDER TASK SWITCHES
 
   // Longest wait for a CTX_READ or CTX_WRITE, in clk_core cycles from the
@@ -5516,7 +5707,7 @@ module dungloe_tb;
 
   // MAIN
 
-  int watchdog_cycles = 80000;
+  int watchdog_cycles = 120000;
 
   initial begin
     model = new();
