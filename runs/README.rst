@@ -562,12 +562,12 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      - port registers -47.1..+40.8 ps at the tree (flow's report); 15,283 M3 pads on tracks
    * - 54 the RTL of 2adcb83 with the flow of b46e606, tree of b60ae4e (`checker-run-51.rst`)
      - `make route-checker THREADS=14` on a clone of b46e606, empty build folder; tree stage again after b60ae4e
-     - repair stage, still running when recorded
-     - -70.0 at global route (router's estimate)
-     - -1.53
-     - -
+     - sign-off (`make signoff THREADS=14 RECORD=1` on a0def15)
+     - -69.2 at SS in signoff's slack, after ECO round 2
+     - -0.58
+     - +4.3 at FF
      - 1 after global route (M6)
-     - -
+     - 0 (2,486 s)
      - 48,809 cells at synthesis; 236 gate copies; port registers -34.9..+46.6 ps at the tree; place 509 s, tree 374 s, global route 631 s
 
 Run 4's repair_timing table::

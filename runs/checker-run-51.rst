@@ -164,7 +164,36 @@ it through both ECO rounds and the top (flow step 2,816 s):
   leaf nets among them), done in the third try; hold +4.3 ps, setup
   -69.2 ps (TNS -0.58 ns) on the flow's extraction.
 
-Its sign-off runs were still running when this was recorded.
+Sign-off of run 54 (`make signoff THREADS=14 RECORD=1` on a0def15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - checker
+     - top
+   * - verdict
+     - SIGNOFF FAIL, 22 passing
+     - SIGNOFF OPEN, 27 passing, levels open
+   * - slack
+     - setup -69.2 ps at SS on 19 of 24,748 endpoints, hold +4.3 ps at FF
+     - passes
+   * - clocks
+     - port skew 60.5 ps at SS on 53 of 1,032 registers (limit 55.6),
+       clock-pin slew 60.6 ps at TT on 7 pins
+     - passes
+   * - electrical
+     - 11 pins over 320 ps at SS (_42959_/B 575.6 ps)
+     - passes
+   * - ir
+     - 0.554% (3.88 mV), within 0.6%; failed on its stale pending row
+     - passes
+
+The project's scripts passed scan shift (8 chains, 12,590 flops), clamps,
+SLVT share, utilization, reset, power cycle, hand-off views and the GDS
+stream case. Flat timing failed on the checker's -69.2 ps path and clock
+slew on 6 tree pins over 65 ps at SS (worst 69.3 ps,
+clkbuf_4_5__f_input667_inner_regs/A).
 
 Run 56: the second ECO round on a routed top
 --------------------------------------------
@@ -189,5 +218,5 @@ passed all ten, crossings with 11 of 11 items, setup +31.5 ps and hold
 Not run
 -------
 
-Every sign-off check on run 54's final databases, and the project's
-scripts on them, were still running when this was recorded.
+The per-rail static drop sums at 1.25 times the workload's power were not
+made again on run 54.
