@@ -569,6 +569,33 @@ otherwise. Hold is at FF. Run 16 is the first with a routed checker.
      - 1 after global route (M6)
      - 0 (2,486 s)
      - 48,809 cells at synthesis; 236 gate copies; port registers -34.9..+46.6 ps at the tree; place 509 s, tree 374 s, global route 631 s
+   * - 57 the RTL of 77e3591 with the flow of 0ba0735 (`checker-run-57.rst`)
+     - `make signoff THREADS=14 RECORD=1` on a clean clone of 0ba0735, empty build folder
+     - sign-off at both levels
+     - +13.0 at SS in signoff's slack (-31.8 at global route)
+     - 0
+     - +6.0 at FF
+     - 1 after global route (M6)
+     - 0 (2,602 s)
+     - 48,824 cells at synthesis; port registers -29.5..+24.1 ps at the tree, 43.5 ps port skew at sign-off; 13 slew pins on two nets; clock-pin slew 60.6 ps at TT on 8 pins
+   * - 58 hold-only second ECO round on run 54's route (`checker-run-57.rst`)
+     - flow/lib/eco.tcl of 44798e9 by hand on a copy of run 54's 6_eco_1.odb, 8 threads
+     - ECO round 2
+     - +19.5 on the extraction
+     - 0
+     - +4.0 at FF
+     - -
+     - routed in the third try (DRT-1231 twice)
+     - 213 cells, 423 nets routed again
+   * - 59 slew drivers sized in the second ECO round (`checker-run-57.rst`)
+     - trials on a copy of run 57's 6_eco_1.odb, 8 and 14 threads
+     - ECO round 2 (stopped)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - repair_design without margin changed nothing; sizing by swapMaster or replace_cell stopped the hold repair with EST-0104
 
 Run 4's repair_timing table::
 
