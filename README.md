@@ -153,7 +153,7 @@ project's sign-off: only SIGNOFF PASS from it is signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, as `.ci/run` calls them (1,100 s on 58655e7) |
+| `make ci` | the landing checks, as `.ci/run` calls them (1,177 s on a clean clone of 2faf0d6) |
 | `make handoff` | every hand-off view of both levels in build/handoff |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, then the project's own checks |
 | `make gds-checker`, `make gds-dungloe` | a level through detailed route, ECO, fill and GDS |
